@@ -117,7 +117,8 @@ Macros and regions
      - east edge, bank 3 above bank 2
      - west, into region B
    * - Working copy (``fakeregfile_128x64``)
-     - north edge, middle of region B
+     - north edge, middle of region B, its pin edge moved to the middle of a
+       gap between M5 strap pairs (x 122.418 um)
      - west
 
 Region B lies between the two bank columns. Its width is the bank reach,
@@ -209,6 +210,16 @@ follow the platform's own grid. Without them the V1 cuts from the M1 rails
 up to the straps have too short an M2 end and stand too near the cells' own
 V1 cuts, which the DRC deck flags (V1.S.3) though the router does not. The
 top joins the partition's M6 pins from M7.
+
+Where an M5 strap crosses a macro at its pin edge, its via lands on the end
+of the macro's M4 rail, beside the M4 wires that end on the pins. With the
+working copy's pin edge at x 121.392 um, right under a VDD strap, a routed
+wire ended 37 nm from such a via against the deck's 40 nm (M4.S.2, two
+markers in each partition copy, found by the top's DRC, whose sample drew
+those windows). The floorplan now puts the working copy's pin edge in the
+middle of a gap between strap pairs, and fails if any M5 strap over a macro
+stands within 0.5 um of its pin edge (it reports the distance for each
+macro: 0.80 to 0.91 um).
 
 Clock tree
 ----------

@@ -97,7 +97,10 @@ set region_a_left [expr {$core_left + $table_width + $keepout}]
 set region_a_right [expr {$middle_column - $keepout}]
 set region_b_left [expr {$middle_column + $bank_width + $keepout}]
 set region_b_right [expr {$east_column - $keepout}]
+# Its pin edge goes in the middle of a gap between M5 strap pairs, within a
+# strap pitch of the region's middle
 set copy_x [snap [expr {($region_b_left + $region_b_right - $copy_width) / 2}] $site_width]
+set copy_x [clear_of_m5_straps $copy_x $core_left $site_width]
 set copy_y [expr {$core_top - $copy_height}]
 place_block_at $working_copy $copy_x $copy_y R0
 

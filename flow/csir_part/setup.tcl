@@ -20,6 +20,19 @@ set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DHL* DLL* ICG*}
 # Keep cells this far from the macros
 set keepout 2.0
 
+# M5 straps of the core grid: each pair (VSS, then VDD) starts its first
+# strap's centre this far from the core's left edge. The macro grid drops
+# M4-M5 vias wherever a strap crosses a macro's M4 supply rails.
+set m5_strap_width 0.12
+set m5_strap_spacing 0.072
+set m5_strap_pitch 2.16
+set m5_strap_offset 0.3
+
+# A macro's pin edge keeps this far from any M5 strap over the macro, so that
+# the strap's vias onto the rails' ends stand clear of the M4 wires that end
+# on the pins (M4.S.2 failed at 37 nm with a strap on the edge itself)
+set pin_edge_clearance 0.5
+
 # Limit routing layers
 set min_routing_layer M2
 set max_routing_layer M6
@@ -104,4 +117,90 @@ proc load_clocked_stage {odb sdc} {
   set ::clock_tree_built 1
   read_sdc $sdc
   set_propagated_clock [all_clocks]
+}
+
+# Move a macro's pin edge x to the nearest place, on the site grid, in the
+# middle of a gap between two M5 strap pairs
+proc clear_of_m5_straps {x core_left site_width} {
+  global m5_strap_width m5_strap_spacing m5_strap_pitch m5_strap_offset
+  set pair_left [expr {$m5_strap_offset - $m5_strap_width / 2.0}]
+  set pair_right [expr {$m5_strap_offset + 1.5 * $m5_strap_width + $m5_strap_spacing}]
+  set gap_middle [expr {($pair_right + $pair_left + $m5_strap_pitch) / 2.0}]
+  set phase [expr {fmod($x - $core_left, $m5_strap_pitch)}]
+  set best {}
+  foreach k {-1 0 1} {
+    set candidate [snap [expr {$x + $gap_middle - $phase + $k * $m5_strap_pitch}] $site_width]
+    if {$best eq {} || abs($candidate - $x) < abs($best - $x)} {
+      set best $candidate
+    }
+  }
+  return $best
+}
+
+# Fail unless every M5 supply strap over a macro stands the given distance
+# (um) clear of the macro's pin edge, the side where its signal pins lie
+proc check_pin_edge_clearance {clearance} {
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set straps {}
+  foreach net [[block] getNets] {
+    if {![$net isSpecial]} {
+      continue
+    }
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if {![$box isVia] && [[$box getTechLayer] getName] eq "M5"} {
+          lappend straps [list [$box xMin] [$box xMax] [$box yMin] [$box yMax]]
+        }
+      }
+    }
+  }
+  set checked 0
+  foreach inst [[block] getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    set pins_left 1e12
+    set pins_right -1e12
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getSigType] in {POWER GROUND}} {
+        continue
+      }
+      set pin_box [$iterm getBBox]
+      set pins_left [expr {min($pins_left, [$pin_box xMin])}]
+      set pins_right [expr {max($pins_right, [$pin_box xMax])}]
+    }
+    if {$pins_left > $pins_right} {
+      error "[$inst getName] has no signal pins to find its pin edge by"
+    }
+    if {$pins_left - [$box xMin] < [$box xMax] - $pins_right} {
+      set edge [$box xMin]
+    } else {
+      set edge [$box xMax]
+    }
+    set nearest 1e12
+    foreach strap $straps {
+      lassign $strap x0 x1 y0 y1
+      if {$y1 < [$box yMin] || $y0 > [$box yMax]} {
+        continue
+      }
+      if {$x0 <= $edge && $edge <= $x1} {
+        set distance 0
+      } else {
+        set distance [expr {min(abs($x0 - $edge), abs($x1 - $edge))}]
+      }
+      set nearest [expr {min($nearest, $distance)}]
+    }
+    set nearest [expr {$nearest / double($dbu)}]
+    if {$nearest < $clearance} {
+      error [format "%s: an M5 strap stands %.3f um from its pin edge at x %.3f, under %.3f" \
+        [$inst getName] $nearest [expr {$edge / double($dbu)}] $clearance]
+    }
+    flow_step [format "%s: nearest M5 strap %.3f um from its pin edge at x %.3f" \
+      [$inst getName] $nearest [expr {$edge / double($dbu)}]]
+    incr checked
+  }
+  if {$checked == 0} {
+    error "no macro found to check the pin edge clearance of"
+  }
 }
