@@ -36,7 +36,7 @@ endef
 FORCE:
 
 help:
-	@echo "make lint | cases | bench | synth-part | synth-top | equiv-part"
+	@echo "make lint | cases | bench | synth-part | synth-top | equiv-part | signoff | release | handoff"
 	@echo "layout stages: see flow/flow.mk; tools and their versions: tools/README.rst"
 
 include tools/tools.mk
@@ -54,6 +54,22 @@ equiv-part-placed: build/csir_part/equiv_placed/passed
 .PHONY: signoff
 signoff:
 	bash scripts/signoff_all.sh
+
+# The release runs of both levels and revisions, after make signoff has built
+# them and recorded their figures: one whole run at a time, each compared
+# with runs/signoff.csv and failing on any open item
+RELEASE_RUNS := csir_part:base csir_top:base csir_part:eco csir_top:eco
+.PHONY: release
+release:
+	@mkdir -p build/release
+	@failed=; for run in $(RELEASE_RUNS); do \
+	  level=$${run%%:*}; variant=$${run##*:}; \
+	  echo "== $$level $$variant"; \
+	  signoff run signoff/$$level.toml -D variant=$$variant --release -j 14 \
+	    > build/release/$$level-$$variant.log 2>&1 || failed="$$failed $$level-$$variant"; \
+	  tail -1 build/release/$$level-$$variant.log; \
+	done; \
+	if [ -n "$$failed" ]; then echo "release runs failed:$$failed"; exit 1; fi
 
 # Lint
 # The clock gate's simulation model is a latch on purpose, so its latch

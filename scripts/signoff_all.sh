@@ -3,46 +3,90 @@
 
 # Each sign-off run writes its figures to runs/signoff.csv, against which
 # later runs and the release runs (signoff run ... --release) compare.
+#
+# Two lines of work run side by side: the builds (layouts, own checks, the
+# ECO and the hand-off views) and the sign-off runs, one whole run at a
+# time, each starting once the layout it judges is built. Every step runs
+# even after another has failed, and the script fails if any step did.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-mkdir -p build/signoff_all
-failures=()
+status_dir=build/signoff_all
+rm -rf "$status_dir"
+mkdir -p "$status_dir"
 
-# Run one step, keep its log, and go on after a failure
+# Cores for each sign-off run, so that it and a layout of 8 threads share
+# the machine's 15
+signoff_cores=${SIGNOFF_CORES:-8}
+
+# Run one step, keep its log, and write its status (pass or FAIL)
 step() {
   local name=$1
   shift
-  echo "== $name: $*"
-  if "$@" 2>&1 | tee "build/signoff_all/$name.log"; then
-    echo "   pass"
+  echo "== $(date +%H:%M:%S) $name: $*"
+  if "$@" > "$status_dir/$name.log" 2>&1; then
+    echo pass > "$status_dir/$name.status"
   else
-    echo "   FAIL"
-    failures+=("$name")
+    echo FAIL > "$status_dir/$name.status"
   fi
+  echo "== $(date +%H:%M:%S) $name: $(cat "$status_dir/$name.status")"
 }
 
-# Base revision: the partition first, since the top reads its views
-step partition_layout make --no-print-directory synth-part part-final part-gds part-views
-step partition_signoff signoff run signoff/csir_part.toml --record
-step top_layout make --no-print-directory synth-top top-final top-gds
-step top_signoff signoff run signoff/csir_top.toml --record
+# Wait until a step has ended, whatever its status
+after() {
+  until [ -f "$status_dir/$1.status" ]; do
+    sleep 20
+  done
+}
 
-# The project's own checks of the base revision, on the final netlists
-step own_checks make --no-print-directory -k SCAN_STAGE=6_final \
-  check-floorplan scan-sim reset-check flat-timing vt-share clock-report
+signoff_run() {
+  signoff run -j "$signoff_cores" "$@"
+}
 
-# ECO revision: patch, bench, the ECO on the routed partition, its count and
-# equivalence, then both levels signed off on the ECO partition's views
-step eco_bench make --no-print-directory eco-rtl eco-cases eco-bench
-step eco_layout make --no-print-directory eco-layout eco-equivalence
-step eco_partition_signoff signoff run signoff/csir_part.toml -D variant=eco --record
-step eco_top_signoff signoff run signoff/csir_top.toml -D variant=eco --record
-step eco_own_checks make --no-print-directory -k eco-checks
+builds() {
+  # Base revision: the partition first, since the top reads its views
+  step partition_layout make --no-print-directory synth-part part-final part-gds part-views
+  step top_layout make --no-print-directory synth-top top-final top-gds
 
-# Hand-off views of both revisions
-step handoff make --no-print-directory handoff
+  # The project's own checks of the base revision, on the final netlists
+  step own_checks make --no-print-directory -k SCAN_STAGE=6_final \
+    check-floorplan scan-sim reset-check flat-timing vt-share clock-report
 
+  # ECO revision: patch, bench, the ECO on the routed partition, its count
+  # and equivalence, and its own checks
+  step eco_bench make --no-print-directory eco-rtl eco-cases eco-bench
+  step eco_layout make --no-print-directory eco-layout eco-equivalence
+  step eco_own_checks make --no-print-directory -k eco-checks
+
+  # Hand-off views of both revisions
+  step handoff make --no-print-directory handoff
+}
+
+signoffs() {
+  after partition_layout
+  step partition_signoff signoff_run signoff/csir_part.toml --record
+  after top_layout
+  step top_signoff signoff_run signoff/csir_top.toml --record
+  after eco_layout
+  step eco_partition_signoff signoff_run signoff/csir_part.toml -D variant=eco --record
+  step eco_top_signoff signoff_run signoff/csir_top.toml -D variant=eco --record
+}
+
+builds &
+build_line=$!
+signoffs &
+signoff_line=$!
+wait "$build_line" "$signoff_line"
+
+# Print each sign-off run's verdict and the steps that failed
 echo
+grep -h "^SIGNOFF" "$status_dir"/*signoff.log
+failures=()
+for name in partition_layout top_layout own_checks eco_bench eco_layout eco_own_checks handoff \
+    partition_signoff top_signoff eco_partition_signoff eco_top_signoff; do
+  if [ "$(cat "$status_dir/$name.status" 2>/dev/null)" != pass ]; then
+    failures+=("$name")
+  fi
+done
 echo "failed steps: ${failures[*]:-none}"
 [ "${#failures[@]}" -eq 0 ]
