@@ -10,40 +10,6 @@ gds = "build/eco/csir_part/6_final.gds"
 start = "build/csir_part/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 except = [
-  "hold3052",
-  "hold3053",
-  "hold3054",
-  "hold3055",
-  "hold3056",
-  "hold3058",
-  "hold3059",
-  "hold3060",
-  "hold3061",
-  "hold3063",
-  "hold3065",
-  "hold3067",
-  "hold3068",
-  "hold3069",
-  "hold3070",
-  "hold3071",
-  "hold3072",
-  "hold3812",
-  "hold4573",
-  "hold4575",
-  "hold4578",
-  "hold4580",
-  "hold4581",
-  "hold4583",
-  "hold4585",
-  "hold4588",
-  "hold4870",
-  "hold4873",
-  "hold4889",
-  "hold4896",
-  "hold5160",
-  "hold5162",
-  "hold5167",
-  "hold5170",
   "u_builder.u_quantizer._0753_",
   "u_builder.u_quantizer._0755_",
   "u_builder.u_quantizer._0756_",
@@ -63,7 +29,7 @@ except = [
   "u_builder.u_quantizer.held_q[2][2]$_DFF_P_",
   "u_builder.u_quantizer.held_q[3][2]$_DFF_P_",
 ]
-reason = "the ECO removes the base cells of the word register's old D cones (44: 34 hold buffers and 10 inverters in front of the word flops) and adds eight scan flops for bit 2 of the held values, clocked from the held values' own clock-gate leaves; nothing else may change"
+reason = "the ECO removes the base cells of the word register's old D cones (10 inverters in front of the word flops) and adds eight scan flops for bit 2 of the held values, clocked from the held values' own clock-gate leaves; nothing else may change"
 
 [[goal]]
 figure = "cells_added"
