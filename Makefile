@@ -65,7 +65,7 @@ release:
 	@failed=; for run in $(RELEASE_RUNS); do \
 	  level=$${run%%:*}; variant=$${run##*:}; \
 	  echo "== $$level $$variant"; \
-	  signoff run signoff/$$level.toml -D variant=$$variant --release -j 14 \
+	  signoff run signoff/$$level.toml -D variant=$$variant --release -j $$(nproc) \
 	    > build/release/$$level-$$variant.log 2>&1 || failed="$$failed $$level-$$variant"; \
 	  tail -1 build/release/$$level-$$variant.log; \
 	done; \

@@ -15,9 +15,10 @@ status_dir=build/signoff_all
 rm -rf "$status_dir"
 mkdir -p "$status_dir"
 
-# Cores for each sign-off run, so that it and a layout of 8 threads share
-# the machine's 15
-signoff_cores=${SIGNOFF_CORES:-8}
+# Cores for each sign-off run: all of them. The builds line is done within
+# the partition's sign-off run. At 8 cores the top's DRC drew 149 of its 503
+# windows in 44 minutes, since the other checks shared those cores.
+signoff_cores=${SIGNOFF_CORES:-$(nproc)}
 
 # Run one step, keep its log, and write its status (pass or FAIL)
 step() {
