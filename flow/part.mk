@@ -56,3 +56,10 @@ part-route: $(PART_BUILD)/5_route.odb
 part-final: $(PART_FINAL)
 part-gds: $(PART_BUILD)/6_final.gds
 part-views: $(if $(filter 6_final,$(PART_VIEW_STAGE)),$(PART_HANDOFF),$(PART_VIEW_FILES))
+
+# Draw the routed partition, small enough for a page
+$(PART_BUILD)/6_final.png: $(PART_BUILD)/6_final.def $(FLOW_DIR)/image.tcl
+	$(call draw,$(PART_DESIGN),STAGE=6_final IMAGE_WIDTH=900)
+
+.PHONY: part-pictures
+part-pictures: $(PART_BUILD)/6_final.png
