@@ -107,16 +107,16 @@ them goes through synchronizers inside the block.
      - 904.2 ps (1105.92 MHz)
      - 10 ns
      - 27 ps and 8 ps (300 ps and 8 ps in shift)
-     - 745.6, 597.9, 519.2 ps
+     - 745.2, 598.1, 522.7 ps
    * - ``apb_clk``
      - 10 ns (100 MHz)
      - 10 ns
      - 300 ps and 8 ps
-     - 58.2, 45.8, 38.9 ps
+     - 59.7, 46.9, 39.9 ps
 
 The insertion delays are the late clock tree paths of the top's Liberty
-views for a 40 ps edge at the pin. The early paths are 660.8, 535.9 and
-464.6 ps for ``core_clk``. They follow the top's layout, so take them from
+views for a 40 ps edge at the pin. The early paths are 666.7, 538.5 and
+461.8 ps for ``core_clk``. They follow the top's layout, so take them from
 the views that you are handed. Clock the SoC registers that talk to the
 block in step with this delay, or time the interface with the views, which
 carry it.
@@ -275,8 +275,8 @@ parity, which you need for the test patterns. In functional mode hold
 on no chain.
 
 The ECO revision adds eight flops to each partition and changes the length
-of its chains 4, 7 and 9 (to 434, 435 and 435 flops). At the top these are
-chains 14k+4, 14k+7 and 14k+9 of every partition k, so test patterns of one
+of its chains 3, 4 and 9 (to 434, 433 and 438 flops). At the top these are
+chains 14k+3, 14k+4 and 14k+9 of every partition k, so test patterns of one
 revision do not fit the other. Every chain stays under the limit of 500
 flops.
 

@@ -448,27 +448,27 @@ a chain would exceed 450 flops. ``scripts/eco_count.py`` fails if more than
 counted, and a moved cell is a base cell whose location or orientation
 changed.
 
-.. list-table:: Figures of ECO run 01
+.. list-table:: Figures of ECO run 02 (on the base of partition run 10)
    :header-rows: 1
 
    * - Figure
      - Value
      - Limit
    * - Cells added
-     - 250 (242 logic cells and 8 registers)
+     - 249 (241 logic cells and 8 registers)
      - 250
    * - Cells removed
-     - 44 hold buffers on the old D pins
+     - 10 inverters in front of the word flops
      -
    * - Cells moved
      - 0
      - 1,200
    * - Chains that grew
-     - 4 to 434, 7 to 435, 9 to 435 flops
+     - 3 to 434, 4 to 433, 9 to 438 flops
      - 450
    * - Held to word setup slack at SS
-     - +240.5 ps (base +592.1 ps)
+     - +228.6 ps
      - 250 ps (the flow's bound)
    * - Quantizer's worst path at SS
-     - +217.4 ps (base +269.8 ps)
+     - +201.4 ps (base +265.3 ps)
      - 250 ps (the flow's bound)

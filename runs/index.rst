@@ -4,8 +4,11 @@ Runs
 One row per run that decided something. Slack figures are at the SS corner
 in ps; WNS and TNS are setup, hold is the worst hold slack at SS or FF. The
 record of each run is the file named in the first column. The picture
-``csir_part-layout.png`` is drawn by ``flow/image.tcl`` from the final DEF of
-run 09 and reduced to 900 pixels wide. Figures of
+``csir_part-layout.png`` is drawn by ``flow/image.tcl`` (``make
+part-pictures``, 900 pixels wide) from the final DEF of run 10;
+``csir_top-layout.png`` and ``csir_top-west-layout.png`` (``make
+top-pictures``, 1,200 pixels wide) from the top's final DEF laid out on the
+views of run 10, as ``make signoff`` builds it at commit a33c29d. Figures of
 placement runs come from the layout tool's own timing with estimated
 parasitics; only rows marked "sign-off" come from the sign-off command.
 
@@ -232,3 +235,23 @@ parasitics; only rows marked "sign-off" come from the sign-off command.
      - 0
      - 0 (sample of 44 windows)
      - 250 cells added, SIGNOFF PASS
+   * - `10 <csir_part-10-pin-edge-vias.rst>`_
+     - 0972096
+     - csir_part
+     - final, GDS, views
+     - +28.5 (flow)
+     - 0
+     - +9.2 (flow)
+     - 0
+     - 0 (router); the M4.S.2 cause removed
+     - 19,634 (33,989 cells placed)
+   * - `ECO 02 <csir_part-eco-02.rst>`_
+     - 1a92524
+     - csir_part, ECO
+     - ECO on the routed partition of run 10, GDS, views
+     - +28.5 (flow)
+     - 0
+     - +9.2 (flow)
+     - 0
+     - 0 (router)
+     - 249 cells added, 10 removed, 0 moved
