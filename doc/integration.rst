@@ -405,57 +405,53 @@ partition's power.
      - Value
      - From
    * - Setup slack at SS, partition
-     - +29.1 ps, estimate
-     - sign-off of the partition, commit 1414271
+     - +32.1 ps, estimate
+     - sign-off of the partition in ``make signoff``, commit a33c29d
    * - Hold slack at SS and FF, partition
-     - +8.7 ps, estimate
-     - sign-off of the partition, commit 1414271
+     - +9.1 ps, estimate
+     - sign-off of the partition in ``make signoff``, commit a33c29d
    * - Setup slack at SS, top
-     - +17.0 ps
-     - sign-off of the top in ``make signoff``, commit 127f30a
+     - +20.6 ps (both revisions)
+     - sign-off of the top in ``make signoff``, commit a33c29d
    * - Hold slack at FF, top
-     - +8.1 ps
-     - sign-off of the top in ``make signoff``, commit 127f30a
+     - +7.7 ps (both revisions)
+     - sign-off of the top in ``make signoff``, commit a33c29d
    * - Setup at SS and hold at FF, both levels read flat
-     - +5.1 ps and +8.2 ps, estimate
-     - ``make flat-timing`` in ``make signoff``, commit 127f30a (``runs/flat-timing.txt``)
+     - +8.6 ps and +8.8 ps (base), +19.3 ps and +8.8 ps (ECO), estimate
+     - ``make flat-timing`` and ``make eco-checks`` in ``make signoff``, commit a33c29d (``runs/flat-timing.txt``)
    * - Power, partition
-     - 59.7 mW at TT, estimate
-     - sign-off of the partition in ``make signoff``, commit 127f30a
+     - 59.6 mW at TT, estimate
+     - sign-off of the partition in ``make signoff``, commit a33c29d
    * - Power, top with its partitions
-     - 490.9 mW at TT, estimate
-     - sign-off of the top in ``make signoff``, commit 127f30a
+     - 490.1 mW (base), 489.4 mW (ECO) at TT, estimate
+     - sign-off of the top in ``make signoff``, commit a33c29d
    * - Static drop, partition
-     - 0.38%, estimate
-     - sign-off of the partition in ``make signoff``, commit 127f30a
+     - 0.39%, estimate
+     - sign-off of the partition in ``make signoff``, commit a33c29d
    * - Static drop, top
-     - 0.90% on VDD and 0.84% on VSS, estimate
-     - sign-off of the top in ``make signoff``, commit 127f30a
+     - 0.895% on VDD and 0.838% on VSS (base), 0.894% and 0.836% (ECO), estimate
+     - sign-off of the top in ``make signoff``, commit a33c29d
    * - Scan chain lengths, base
-     - 433 (partition), 448 (top)
-     - ``make scan-sim`` on the final netlists in ``make signoff``, commit 127f30a
+     - 432 or 433 (partition), 447 or 448 (top)
+     - ``make scan-sim`` on the final netlists in ``make signoff``, commit a33c29d
    * - Clock insertion delays
      - as in Clocks and resets
-     - the top's Liberty views of ``make top-views``, not recorded in a run
+     - the top's Liberty views written in ``make signoff``, commit a33c29d
    * - ECO cells added, removed, moved
-     - 250, 44, 0
-     - ECO run 01
+     - 249, 10, 0
+     - ECO run 02, in ``make signoff``, commit a33c29d
    * - ECO netlist against the patched RTL
      - equivalent
-     - ECO run 01
+     - ECO run 02, ``tools/eco_equivalence.txt``
    * - ECO setup at SS, quantizer's worst path
-     - +217.4 ps (base +269.8 ps)
-     - the layout tool's own timing, ECO run 01
+     - +201.4 ps (base +265.3 ps)
+     - the layout tool's own timing, ECO run 02
 
 The following are open or have not been measured:
 
-- DRC of the top finds 16 markers of M4.S.2 inside the partitions, two a
-  copy, at a pin edge of the working copy's register file
-  (``signoff/pending``). Both revisions carry them.
-- The ECO revision's sign-off: the partition passed (SIGNOFF PASS, setup
-  +29.1 ps, hold +8.9 ps, 59.6 mW); the top with the ECO partition passed
-  every check but DRC (the same markers) and a frozen table that the
-  configuration no longer has. Its timing equals the base top's within
-  1 ps (setup +17.0 ps, hold +8.1 ps, 490.1 mW).
-- Release runs (``--release``) of the top and of the ECO partition.
+- The top's base sign-off run in ``make signoff`` failed on one item alone:
+  the pending row of the M4.S.2 markers, fixed in this layout, which
+  nothing failed under any more. The row is removed; that run was not
+  repeated. The ECO top's run, on the same top layout, passed.
+- Release runs (``--release``) of both levels and revisions.
 - The drop with the supply fed any other way than over every M9 strap.

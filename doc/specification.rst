@@ -593,31 +593,33 @@ own sake.
    * - ``csir_part``, each of eight
      - 24,000
      - 30,244
-     - 34,090
+     - 33,989
      - 6
    * - ``csir_top``, its own cells
      - 16,000
-     - 25,242
-     - 42,751
+     - 25,441
+     - 42,611
      - 0
    * - Whole block
      - 208,000
-     - 267,194
-     - 315,471
+     - 267,393
+     - 314,523
      - 48
 
-The partition synthesizes 26% over its estimate. Its five lanes take the
+The counts are those of the sign-off runs of ``make signoff`` at commit
+a33c29d. The partition synthesizes 26% over its estimate. Its five lanes take the
 plan's 2,200 cells each, but the rest of the back half (bank arbitration,
 working copy, power unit, readout port, broadcast of the new layer, copier and
 pass control) takes about 8,700 cells against the plan's 5,000 (run record
-01). Layout adds about 3,850 cells a partition, mostly hold buffers on scan
+01). Layout adds about 3,750 cells a partition, mostly hold buffers on scan
 inputs and repair buffers.
 
-The top synthesizes 58% over its estimate, mostly the reducer's pair sums
+The top synthesizes 59% over its estimate, mostly the reducer's pair sums
 and its two stored rows of 48 metrics with their read multiplexers, the
 decoder's scatter of up to 32 coefficients a layer, the readout buffer of
 eight 128-bit beats and the metric's two multipliers (run record 01).
-Layout adds about 18,000 cells at the top: repeaters on the spine, the
+Layout adds about 17,200 cells at the top (17,953 in run csir_top-07, whose
+counts follow): repeaters on the spine, the
 reduction chain and the readout spine, which run 1.5 mm along the strip
 (about 12,000), hold buffers (about 2,400), the clock trunk, its trees and
 their balance (about 2,300), port buffers, the scan-enable tree and the

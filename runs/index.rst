@@ -255,3 +255,43 @@ parasitics; only rows marked "sign-off" come from the sign-off command.
      - 0
      - 0 (router)
      - 249 cells added, 10 removed, 0 moved
+   * - `make signoff <make-signoff-a33c29d.rst>`_
+     - a33c29d
+     - csir_part, base
+     - whole sign-off run
+     - +32.1 (sign-off)
+     - 0
+     - +9.1 (sign-off, FF)
+     - 0
+     - 0 (sample of 44 windows)
+     - SIGNOFF PASS
+   * - `make signoff <make-signoff-a33c29d.rst>`_
+     - a33c29d
+     - csir_top, base
+     - whole sign-off run
+     - +20.6 (sign-off)
+     - 0
+     - +7.7 (sign-off, FF)
+     - 0
+     - no judged marker (503 windows); the stale pending row failed
+     - SIGNOFF FAIL on the pending row alone
+   * - `make signoff <make-signoff-a33c29d.rst>`_
+     - a33c29d
+     - csir_part, ECO
+     - whole sign-off run
+     - +32.1 (sign-off)
+     - 0
+     - +9.1 (sign-off, FF)
+     - 0
+     - 0 (sample of 44 windows)
+     - SIGNOFF PASS, 249 cells added
+   * - `make signoff <make-signoff-a33c29d.rst>`_
+     - a33c29d, checkout at 0e50a8a (pending list only)
+     - csir_top, ECO
+     - whole sign-off run
+     - +20.6 (sign-off)
+     - 0
+     - +7.7 (sign-off, FF)
+     - 0
+     - no judged marker (503 windows)
+     - SIGNOFF PASS

@@ -14,32 +14,37 @@ saturation instead of truncating.
 
 ## Status
 
-**Status: not signed off.** A clean `make signoff` gave SIGNOFF PASS for
-the partition in both revisions. The top passed every check in both
-revisions but DRC, which finds 16 markers of M4.S.2 inside the partitions,
-two in each copy: a routed M4 wire ends on a pin of the working copy's
-register file 37 nm from a via of the partition's grid. The partition's own
-DRC samples 44 of its 216 windows and did not draw them; the top's did. The
-fix belongs in the partition's grid and re-lays the base partition that
-both revisions rest on, so it stays open in `signoff/pending`. The ECO top's
-run also stopped its frozen check on a configuration fault (a frozen table
-whose start is the top's own DEF), which the next commit removed; that run
-was not repeated. The own checks pass on both revisions. Release runs
-(`--release`) were run for the base partition only (see below).
+**Status: not signed off as a whole.** Three of the four sign-off runs gave
+SIGNOFF PASS; the base top's run failed on a stale pending row alone and was
+not repeated. One `make signoff` on a clean checkout of commit
+a33c29d rebuilt both levels of both revisions from the RTL to GDS, ran the
+sign-off command on each with `--record`, the project's own checks and the
+hand-off views:
 
 | Level, revision | Verdict | Run |
 |---|---|---|
-| `csir_part`, base | SIGNOFF PASS | `make signoff`, clean checkout of commit 127f30a |
-| `csir_top`, base | FAIL on `drc` alone: 16 markers of M4.S.2 inside the partitions, open in `signoff/pending` | `make signoff`, clean checkout of commit 127f30a |
-| `csir_part`, ECO | SIGNOFF PASS | the ECO steps of `make signoff` in the same checkout, advanced to commit 9da4e39 |
-| `csir_top`, ECO | FAIL: `drc` open (the same 16 markers, listed) and `frozen` in error on a configuration fault, since fixed; every other check passed | the ECO steps of `make signoff` in the same checkout, advanced to commit 9da4e39 |
+| `csir_part`, base | SIGNOFF PASS | `make signoff`, clean checkout of commit a33c29d |
+| `csir_top`, base | SIGNOFF FAIL on one item alone: the pending row of the M4.S.2 markers, which nothing failed under any more (the sign-off command wants such a row removed); every other check passed, DRC with no marker of a judged rule | the same run |
+| `csir_part`, ECO | SIGNOFF PASS | the same run |
+| `csir_top`, ECO | SIGNOFF PASS | the same run, whose checkout was brought to commit 0e50a8a (the pending list alone) before this sign-off run |
 
-Release runs: `signoff run signoff/csir_part.toml --release` on the same
-checkout at commit a84b636 gave SIGNOFF PASS (29 checks passed, the record among them). The release runs of the
-partition's ECO revision and of the top were not run in this session: a
-release run compares its figures with the record and cannot write it, so
-each needs a whole run after `make signoff`, and the top's take about an
-hour each.
+The 16 M4.S.2 markers that the top's DRC found in the previous `make
+signoff` (commit 127f30a) were the partition's own: an M5 strap of its grid ran along the
+working copy's pin edge (run record csir_part-10). The partition's floorplan
+now keeps every strap at least 0.5 um off a macro's pin edge, and the base
+partition, the ECO on it and the top were laid out again. The top's DRC now finds no M4.S.2 marker, and its
+windows again cover the working copy's pin edge in three partition copies;
+the partition's DRC passed three more draws of windows (`--seed`). The row that listed the
+markers stayed in `signoff/pending` until that run, which therefore failed
+on the row itself; commit 0e50a8a removed it, and the top's base run was
+not repeated (run record `runs/make-signoff-a33c29d.rst`).
+
+Release runs (`signoff run ... --release`, `make release`) of this design
+were not run: the four whole runs of `make signoff` took the time, and a
+release run compares its figures with the record that those runs wrote, so
+it can only follow them. The release run recorded at commit a84b636 was of
+the partition before its re-layout and no longer stands for the design.
+The own checks pass on both revisions (`runs/own-checks.txt`).
 
 `signoff/pending` lists every item that is open, with its figure and cause.
 The RTL is frozen at commit 1fe291a (a later commit changed only assertion
@@ -55,35 +60,39 @@ did not change). Excerpts of the sign-off reports are in `runs/`.
 | `readout_cycles` (workload) | at most 14 | 10 | sign-off `goals` |
 | Line and branch coverage | 90% | 99.7% and 99.1% (top), 99.8% and 99.4% (partition) | sign-off `coverage` |
 | Mutants caught | 26 of 30, 14 of 20 | 29 of 30, 17 of 20 (top); 29 of 30, 18 of 20 (partition) | sign-off `mutants` |
-| Setup at SS, 0.9042 ns | 0 or more | +29.1 ps (partition), +17.0 ps (top), ECO_+29.1 ps (ECO partition), ECO_+17.0 ps (ECO top) | sign-off `slack` |
-| Hold at SS and FF | 0 or more | +8.7 ps (partition), +8.1 ps (top), ECO_+8.7 ps, ECO_+8.1 ps (ECO) | sign-off `slack` |
-| Flat timing, both levels together | 0 or more | +5.1 ps and +8.2 ps (base), +5.1 ps and +8.2 ps (ECO), setup at SS and hold at FF | `make flat-timing`, `make eco-checks` |
-| Static drop, partition | 1.5% | 0.38% | sign-off `ir` |
-| Static drop, top | 1.5% | 0.90% and 0.84% (VDD, VSS) | sign-off `ir`, run csir_top-06 |
-| DRC and LVS | no class beyond a stock block's, clean | partition: pass in both revisions (its DRC samples 44 of 216 windows); top: LVS pass, DRC 16 markers of M4.S.2 inside the partitions, **open** (V1.S.3 gone) | sign-off `drc`, `lvs` |
+| Setup at SS, 0.9042 ns | 0 or more | +32.1 ps (partition), +20.6 ps (top); ECO: +32.1 ps (partition), +20.6 ps (top) | sign-off `slack` |
+| Hold at SS and FF | 0 or more | +9.1 ps (partition), +7.7 ps (top); ECO: +9.1 ps (partition), +7.7 ps (top) | sign-off `slack` |
+| Flat timing, both levels together | 0 or more | +8.6 ps and +8.8 ps (base), +19.3 ps and +8.8 ps (ECO), setup at SS and hold at FF | `make flat-timing`, `make eco-checks` |
+| Static drop, partition | 1.5% | 0.39% | sign-off `ir` |
+| Static drop, top | 1.5% | 0.895% and 0.838% (VDD, VSS) | sign-off `ir` |
+| DRC and LVS | no class beyond a stock block's, clean | partition: pass in both revisions (44 of 216 windows a draw; three more draws of the base pass); top: no marker of a judged rule in the base run (503 of 2512 windows), no judged marker (503 windows) in the ECO run; LVS pass at both levels and revisions | sign-off `drc`, `lvs` |
 | Die area | 19,500 to 19,750 um2 (partition), 244,000 to 246,500 um2 (top) | 19,634 and 245,236 um2 | sign-off `goals` |
-| Quantizer stage slack at SS (base) | 250 ps or more | +270 ps | partition final report |
-| ECO cells added, moved | at most 250, 1,200 | 250, 0 | sign-off `frozen`, `scripts/eco_count.py` |
+| Quantizer stage slack at SS (base) | 250 ps or more | +265.3 ps | partition final report, run 10 |
+| ECO cells added, moved | at most 250, 1,200 | 249, 0 (10 removed) | sign-off `frozen`, `scripts/eco_count.py` |
 | ECO equivalence, scan held off | equivalent | EQUIVALENT (exit 0) | `tools/eco_equivalence.txt` |
-| Scan chains | at most 500 (plan 450) | 435 (partition, ECO), 448 (top), all shift | `make scan-sim`, `make eco-checks` |
-| SLVT share | at most 32% | 7.7% (partition), 16.2% (top) | `make vt-share` |
+| Scan chains | at most 500 (plan 450) | 433 (partition), 438 (ECO partition), 448 (top), all shift | `make scan-sim`, `make eco-checks` |
+| SLVT share | at most 32% | 8.8% (partition), 17.4% (top) | `make vt-share` |
 | No unknown control output after reset | none | none, both revisions | `make reset-check`, `make eco-checks` |
-| Power, func workload at TT | none set | 59.7 mW (partition), 490.9 mW (top with partitions) | sign-off `power` |
+| Power, func workload at TT | none set | 59.6 mW (partition), 59.5 mW (ECO partition), 490.1 mW (top with partitions), 489.4 mW (ECO top) | sign-off `power` |
 
-All figures come from the sign-off runs of `make signoff` on a clean
-checkout (base revision at commit 127f30a, ECO revision at commit 9da4e39,
-whose only change to the build is the ECO stage's naming of its new flops),
-recorded in `runs/signoff.csv`, unless the last column names another
-source. The layouts are the same, byte for byte, as those that make builds
-from this commit.
+All figures come from the runs of one `make signoff` on a clean checkout of
+commit a33c29d, recorded in `runs/signoff.csv` and excerpted in
+`runs/*-signoff.txt`, `runs/own-checks.txt` and `runs/flat-timing.txt`,
+unless the last column names another source. The layouts (DEF) are the
+same, byte for byte, as those that make builds from this commit in a
+working tree.
 
 ## Size as placed
 
 | Level | Estimate | Synthesized | Placed, without taps and fill | SRAMs |
 |---|---|---|---|---|
-| `csir_part`, each of eight | 24,000 | 30,244 | 34,090 | 6 |
-| `csir_top`, its own cells | 16,000 | 25,242 | 42,751 | 0 |
-| Whole block | 208,000 | 267,194 | 315,471 | 48 |
+| `csir_part`, each of eight | 24,000 | 30,244 | 33,989 | 6 |
+| `csir_top`, its own cells | 16,000 | 25,441 | 42,611 | 0 |
+| Whole block | 208,000 | 267,393 | 314,523 | 48 |
+
+Counts of the base revision from the sign-off runs of `make signoff` at
+commit a33c29d. The top's synthesis reads the partition's timing view, so it
+moved from 25,242 to 25,441 cells with the partition's re-layout.
 
 Every function of the specification is present and no cell was added to
 reach a size; the specification's section "Size as placed" gives the
@@ -124,6 +133,7 @@ early check of both levels. It prints `N passed, N failed` at the end.
 | `make check-floorplan scan-sim reset-check flat-timing vt-share clock-report` | the project's own checks (`doc/checks.rst`); `make eco-checks` for the ECO revision |
 | `make handoff` | the hand-off views of both revisions with a manifest (`doc/integration.rst`) |
 | `make signoff` | rebuild both levels of both revisions to GDS, run the sign-off command with `--record`, the own checks and the hand-off |
+| `make release` | after `make signoff`: the four release runs (`signoff run ... --release`), one after another |
 
 ## Documents
 
