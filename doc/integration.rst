@@ -453,5 +453,6 @@ The following are open or have not been measured:
   the pending row of the M4.S.2 markers, fixed in this layout, which
   nothing failed under any more. The row is removed; that run was not
   repeated. The ECO top's run, on the same top layout, passed.
-- Release runs (``--release``) of both levels and revisions.
+- Release runs (``--release``) of the top, in both revisions; those of the
+  partition passed in both revisions.
 - The drop with the supply fed any other way than over every M9 strap.

@@ -149,5 +149,8 @@ its input delay counts from the mean clock arrival of all registers read
 flat, which came out 10.7 ps earlier with the ECO partitions. That shift was
 not traced further.
 
-Not run: the release runs (``signoff run ... --release``, ``make release``)
-of this design.
+Release runs, on the same checkout after these runs and with the figures
+that they recorded (``signoff run signoff/csir_part.toml --release``, and
+``-D variant=eco``): ``csir_part`` base SIGNOFF PASS (29 checks, the record
+among them); ``csir_part`` ECO SIGNOFF PASS (30 checks). The top's release runs were
+not run.

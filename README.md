@@ -39,11 +39,12 @@ markers stayed in `signoff/pending` until that run, which therefore failed
 on the row itself; commit 0e50a8a removed it, and the top's base run was
 not repeated (run record `runs/make-signoff-a33c29d.rst`).
 
-Release runs (`signoff run ... --release`, `make release`) of this design
-were not run: the four whole runs of `make signoff` took the time, and a
-release run compares its figures with the record that those runs wrote, so
-it can only follow them. The release run recorded at commit a84b636 was of
-the partition before its re-layout and no longer stands for the design.
+Release runs (`signoff run ... --release`, `make release`), on the same
+checkout after `make signoff`, with the figures that it recorded:
+`csir_part` base gave SIGNOFF PASS (29 checks, the record among them;
+`runs/csir_part-signoff.txt`). `csir_part` ECO gave SIGNOFF PASS (30 checks; `runs/csir_part-eco-signoff.txt`). The release runs of the top
+were not run: each is a whole run of about an hour, and a release run can
+only follow the runs that record its figures.
 The own checks pass on both revisions (`runs/own-checks.txt`).
 
 `signoff/pending` lists every item that is open, with its figure and cause.
