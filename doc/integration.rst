@@ -406,40 +406,40 @@ partition's power.
      - From
    * - Setup slack at SS, partition
      - +32.1 ps, estimate
-     - sign-off of the partition in ``make signoff``, commit a33c29d
+     - sign-off of the partition in ``make signoff``, commit 6c65b8f
    * - Hold slack at SS and FF, partition
      - +9.1 ps, estimate
-     - sign-off of the partition in ``make signoff``, commit a33c29d
+     - sign-off of the partition in ``make signoff``, commit 6c65b8f
    * - Setup slack at SS, top
      - +20.6 ps (both revisions)
-     - sign-off of the top in ``make signoff``, commit a33c29d
+     - sign-off of the top in ``make signoff``, commit 6c65b8f
    * - Hold slack at FF, top
      - +7.7 ps (both revisions)
-     - sign-off of the top in ``make signoff``, commit a33c29d
+     - sign-off of the top in ``make signoff``, commit 6c65b8f
    * - Setup at SS and hold at FF, both levels read flat
      - +8.6 ps and +8.8 ps (base), +19.3 ps and +8.8 ps (ECO), estimate
-     - ``make flat-timing`` and ``make eco-checks`` in ``make signoff``, commit a33c29d (``runs/flat-timing.txt``)
+     - ``make flat-timing`` and ``make eco-checks`` in ``make signoff``, commit 6c65b8f (``runs/flat-timing.txt``)
    * - Power, partition
      - 59.6 mW at TT, estimate
-     - sign-off of the partition in ``make signoff``, commit a33c29d
+     - sign-off of the partition in ``make signoff``, commit 6c65b8f
    * - Power, top with its partitions
      - 490.1 mW (base), 489.4 mW (ECO) at TT, estimate
-     - sign-off of the top in ``make signoff``, commit a33c29d
+     - sign-off of the top in ``make signoff``, commit 6c65b8f
    * - Static drop, partition
      - 0.39%, estimate
-     - sign-off of the partition in ``make signoff``, commit a33c29d
+     - sign-off of the partition in ``make signoff``, commit 6c65b8f
    * - Static drop, top
      - 0.895% on VDD and 0.838% on VSS (base), 0.894% and 0.836% (ECO), estimate
-     - sign-off of the top in ``make signoff``, commit a33c29d
+     - sign-off of the top in ``make signoff``, commit 6c65b8f
    * - Scan chain lengths, base
      - 432 or 433 (partition), 447 or 448 (top)
-     - ``make scan-sim`` on the final netlists in ``make signoff``, commit a33c29d
+     - ``make scan-sim`` on the final netlists in ``make signoff``, commit 6c65b8f
    * - Clock insertion delays
      - as in Clocks and resets
-     - the top's Liberty views written in ``make signoff``, commit a33c29d
+     - the top's Liberty views written in ``make signoff``, commit 6c65b8f
    * - ECO cells added, removed, moved
      - 249, 10, 0
-     - ECO run 02, in ``make signoff``, commit a33c29d
+     - ECO run 02, in ``make signoff``, commit 6c65b8f
    * - ECO netlist against the patched RTL
      - equivalent
      - ECO run 02, ``tools/eco_equivalence.txt``
@@ -449,10 +449,6 @@ partition's power.
 
 The following are open or have not been measured:
 
-- The top's base sign-off run in ``make signoff`` failed on one item alone:
-  the pending row of the M4.S.2 markers, fixed in this layout, which
-  nothing failed under any more. The row is removed; that run was not
-  repeated. The ECO top's run, on the same top layout, passed.
-- Release runs (``--release``) of the top, in both revisions; those of the
-  partition passed in both revisions.
+- The sign-off DRC of each run draws a sample of windows (44 of 216 in the
+  partition, 503 of 2512 at the top); no draw has covered every window.
 - The drop with the supply fed any other way than over every M9 strap.

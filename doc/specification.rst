@@ -606,8 +606,8 @@ own sake.
      - 314,523
      - 48
 
-The counts are those of the sign-off runs of ``make signoff`` at commit
-a33c29d. The partition synthesizes 26% over its estimate. Its five lanes take the
+The counts are those of the sign-off runs of ``make signoff`` at commits
+a33c29d and 6c65b8f, which gave the same counts. The partition synthesizes 26% over its estimate. Its five lanes take the
 plan's 2,200 cells each, but the rest of the back half (bank arbitration,
 working copy, power unit, readout port, broadcast of the new layer, copier and
 pass control) takes about 8,700 cells against the plan's 5,000 (run record

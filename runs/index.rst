@@ -295,3 +295,43 @@ parasitics; only rows marked "sign-off" come from the sign-off command.
      - 0
      - no judged marker (503 windows)
      - SIGNOFF PASS
+   * - `make signoff <make-signoff-6c65b8f.rst>`_
+     - 6c65b8f
+     - csir_part, base
+     - whole sign-off run, then release run
+     - +32.1 (sign-off)
+     - 0
+     - +9.1 (sign-off, FF)
+     - 0
+     - 0 (sample of 44 windows)
+     - SIGNOFF PASS; release: SIGNOFF PASS
+   * - `make signoff <make-signoff-6c65b8f.rst>`_
+     - 6c65b8f
+     - csir_top, base
+     - whole sign-off run, then release run
+     - +20.6 (sign-off)
+     - 0
+     - +7.7 (sign-off, FF)
+     - 0
+     - no judged marker (503 windows)
+     - SIGNOFF PASS; release: SIGNOFF PASS
+   * - `make signoff <make-signoff-6c65b8f.rst>`_
+     - 6c65b8f
+     - csir_part, ECO
+     - whole sign-off run, then release run
+     - +32.1 (sign-off)
+     - 0
+     - +9.1 (sign-off, FF)
+     - 0
+     - 0 (sample of 44 windows)
+     - SIGNOFF PASS, 249 cells added; release: SIGNOFF PASS
+   * - `make signoff <make-signoff-6c65b8f.rst>`_
+     - 6c65b8f
+     - csir_top, ECO
+     - whole sign-off run, then release run
+     - +20.6 (sign-off)
+     - 0
+     - +7.7 (sign-off, FF)
+     - 0
+     - no judged marker (503 windows)
+     - SIGNOFF PASS; release: SIGNOFF PASS

@@ -14,43 +14,55 @@ saturation instead of truncating.
 
 ## Status
 
-**Status: not signed off as a whole.** Three of the four sign-off runs gave
-SIGNOFF PASS; the base top's run failed on a stale pending row alone and was
-not repeated. One `make signoff` on a clean checkout of commit
-a33c29d rebuilt both levels of both revisions from the RTL to GDS, ran the
-sign-off command on each with `--record`, the project's own checks and the
-hand-off views:
+**Status: signed off, both levels and both revisions: release 1.0.** One
+`make signoff` on a clean checkout of commit 6c65b8f, on a machine with no
+earlier build results, rebuilt both levels of both revisions from the RTL to
+GDS, ran the sign-off command on each with `--record`, the project's own
+checks and the hand-off views. The four release runs (`signoff run ...
+--release`, as `make release` runs them) followed on the same checkout,
+with the figures that it recorded:
 
-| Level, revision | Verdict | Run |
+| Level, revision | `make signoff` (`--record`) | Release run (`--release`) |
 |---|---|---|
-| `csir_part`, base | SIGNOFF PASS | `make signoff`, clean checkout of commit a33c29d |
-| `csir_top`, base | SIGNOFF FAIL on one item alone: the pending row of the M4.S.2 markers, which nothing failed under any more (the sign-off command wants such a row removed); every other check passed, DRC with no marker of a judged rule | the same run |
-| `csir_part`, ECO | SIGNOFF PASS | the same run |
-| `csir_top`, ECO | SIGNOFF PASS | the same run, whose checkout was brought to commit 0e50a8a (the pending list alone) before this sign-off run |
+| `csir_part`, base | SIGNOFF PASS | SIGNOFF PASS (29 checks) |
+| `csir_top`, base | SIGNOFF PASS | SIGNOFF PASS (30 checks) |
+| `csir_part`, ECO | SIGNOFF PASS | SIGNOFF PASS (30 checks) |
+| `csir_top`, ECO | SIGNOFF PASS | SIGNOFF PASS (30 checks) |
 
-The 16 M4.S.2 markers that the top's DRC found in the previous `make
-signoff` (commit 127f30a) were the partition's own: an M5 strap of its grid ran along the
-working copy's pin edge (run record csir_part-10). The partition's floorplan
-now keeps every strap at least 0.5 um off a macro's pin edge, and the base
-partition, the ECO on it and the top were laid out again. The top's DRC now finds no M4.S.2 marker, and its
-windows again cover the working copy's pin edge in three partition copies;
-the partition's DRC passed three more draws of windows (`--seed`). The row that listed the
-markers stayed in `signoff/pending` until that run, which therefore failed
-on the row itself; commit 0e50a8a removed it, and the top's base run was
-not repeated (run record `runs/make-signoff-a33c29d.rst`).
+The own checks pass on both revisions (`runs/own-checks.txt`,
+`runs/flat-timing.txt`), and `make handoff` wrote the views of both
+revisions. Run record: `runs/make-signoff-6c65b8f.rst`; excerpts of the
+sign-off reports: `runs/*-signoff.txt`. The checkout was made without the
+copy of the locked limits that the sign-off command compares against, so
+the `lock` check of the first three `--record` runs had nothing to compare
+(N/A); it passed in the ECO top's run and in every release run, and
+`signoff lock` gave LOCK PASS on that checkout.
 
-Release runs (`signoff run ... --release`, `make release`), on the same
-checkout after `make signoff`, with the figures that it recorded:
-`csir_part` base gave SIGNOFF PASS (29 checks, the record among them;
-`runs/csir_part-signoff.txt`). `csir_part` ECO gave SIGNOFF PASS (30 checks; `runs/csir_part-eco-signoff.txt`). The release runs of the top
-were not run: each is a whole run of about an hour, and a release run can
-only follow the runs that record its figures.
-The own checks pass on both revisions (`runs/own-checks.txt`).
+The tag `v1.0` marks the commit that carries this status and these records.
+Its design, constraints, flow and scripts are those of commit 6c65b8f; the
+commits after it change documents, run records and
+`tools/eco_equivalence.txt` (the same verdict, with the new run's time
+stamps). `signoff/pending` is empty: no item of the sign-off is open. What
+remains open outside the sign-off is listed in `doc/integration.rst`
+(section "Figures and what they rest on") and below.
 
-`signoff/pending` lists every item that is open, with its figure and cause.
+The previous `make signoff` (commit a33c29d, `runs/make-signoff-a33c29d.rst`)
+built the same layouts, byte for byte in DEF, and gave the same figures;
+there the base top's run failed on a stale pending row alone (the M4.S.2
+markers, fixed in partition run 10), which commit 0e50a8a removed.
+
 The RTL is frozen at commit 1fe291a (a later commit changed only assertion
 guards under `ifndef SYNTHESIS`, for a failing four-state run; the netlists
-did not change). Excerpts of the sign-off reports are in `runs/`.
+did not change).
+
+Open, outside the sign-off command's checks:
+- The memories have typical-only timing and power views; every figure that
+  rests on them is an estimate (`doc/integration.rst`).
+- The partition's sign-off DRC samples 44 of its 216 windows a draw and the
+  top's 503 of 2512; four draws of the base partition have passed, and no
+  draw has covered every window.
+- The ECO's tie rule (ties round upward) is an assumption that the downlink
+  weight team must confirm.
 
 ## Targets and results
 
@@ -65,8 +77,8 @@ did not change). Excerpts of the sign-off reports are in `runs/`.
 | Hold at SS and FF | 0 or more | +9.1 ps (partition), +7.7 ps (top); ECO: +9.1 ps (partition), +7.7 ps (top) | sign-off `slack` |
 | Flat timing, both levels together | 0 or more | +8.6 ps and +8.8 ps (base), +19.3 ps and +8.8 ps (ECO), setup at SS and hold at FF | `make flat-timing`, `make eco-checks` |
 | Static drop, partition | 1.5% | 0.39% | sign-off `ir` |
-| Static drop, top | 1.5% | 0.895% and 0.838% (VDD, VSS) | sign-off `ir` |
-| DRC and LVS | no class beyond a stock block's, clean | partition: pass in both revisions (44 of 216 windows a draw; three more draws of the base pass); top: no marker of a judged rule in the base run (503 of 2512 windows), no judged marker (503 windows) in the ECO run; LVS pass at both levels and revisions | sign-off `drc`, `lvs` |
+| Static drop, top | 1.5% | 0.895% and 0.838% (VDD, VSS); ECO: 0.894% and 0.836% | sign-off `ir` |
+| DRC and LVS | no class beyond a stock block's, clean | no judged marker at either level in either revision (partition 44 of 216 windows a draw, three more draws of the base pass; top 503 of 2512); LVS pass at both levels and revisions | sign-off `drc`, `lvs` |
 | Die area | 19,500 to 19,750 um2 (partition), 244,000 to 246,500 um2 (top) | 19,634 and 245,236 um2 | sign-off `goals` |
 | Quantizer stage slack at SS (base) | 250 ps or more | +265.3 ps | partition final report, run 10 |
 | ECO cells added, moved | at most 250, 1,200 | 249, 0 (10 removed) | sign-off `frozen`, `scripts/eco_count.py` |
@@ -77,11 +89,12 @@ did not change). Excerpts of the sign-off reports are in `runs/`.
 | Power, func workload at TT | none set | 59.6 mW (partition), 59.5 mW (ECO partition), 490.1 mW (top with partitions), 489.4 mW (ECO top) | sign-off `power` |
 
 All figures come from the runs of one `make signoff` on a clean checkout of
-commit a33c29d, recorded in `runs/signoff.csv` and excerpted in
+commit 6c65b8f, recorded in `runs/signoff.csv` and excerpted in
 `runs/*-signoff.txt`, `runs/own-checks.txt` and `runs/flat-timing.txt`,
-unless the last column names another source. The layouts (DEF) are the
-same, byte for byte, as those that make builds from this commit in a
-working tree.
+unless the last column names another source. The previous `make signoff`
+(commit a33c29d) gave the same figures: `runs/signoff.csv` came out of this
+run unchanged. The layouts (DEF) are the same, byte for byte, as those that
+make builds from this commit in a working tree.
 
 ## Size as placed
 
@@ -92,7 +105,7 @@ working tree.
 | Whole block | 208,000 | 267,393 | 314,523 | 48 |
 
 Counts of the base revision from the sign-off runs of `make signoff` at
-commit a33c29d. The top's synthesis reads the partition's timing view, so it
+commit 6c65b8f (the same as at commit a33c29d). The top's synthesis reads the partition's timing view, so it
 moved from 25,242 to 25,441 cells with the partition's re-layout.
 
 Every function of the specification is present and no cell was added to
