@@ -1,7 +1,7 @@
 # Synthesis of one level
 
 # Settings from the make rule, given as key and value pairs
-set settings [dict merge {parameters {} blackboxes {} box_libs {}} $argv]
+set settings [dict merge {parameters {} blackboxes {} box_libs {} logic_cells {}} $argv]
 set top [dict get $settings top]
 set out [dict get $settings out]
 file mkdir $out/reports
@@ -27,6 +27,22 @@ flow_source $platform/setRC.tcl
 # swaps every DFFHQN for an SDFH. Scan flops come only from the layout.
 # DFFASRHQN stays for the reset synchronizers.
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQ* DHL* DLL*}
+
+# Map logic onto the named cells alone, where a list is given, as a
+# metal-only change must use the spare cells' kinds. Registers, clock gates
+# and ties stay as above.
+set logic_cells [dict get $settings logic_cells]
+if {[llength $logic_cells]} {
+    set barred {}
+    foreach cell [get_lib_cells *] {
+        set name [get_name $cell]
+        if {![regexp {^(DFF|SDF|ICG|TIE|DHL|DLL|fake)} $name] && [lsearch -exact $logic_cells $name] < 0} {
+            lappend barred $name
+        }
+    }
+    set_dont_use $barred
+    puts "logic mapped onto [llength $logic_cells] cells, [llength $barred] barred"
+}
 
 # Keep every register and clock gate of the RTL under its name, so that the
 # layout can be checked register by register against the RTL.

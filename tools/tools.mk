@@ -92,7 +92,7 @@ SIM_RUN = $(SIM) sim -f $(1) --top $(2) --threads $(SIM_THREADS) $(3) > $(4) 2>&
 ECO_PART := build/eco/csir_part
 ECO_PART_RTL := $(patsubst rtl/%,build/eco/rtl/%,$(RTL_COMMON) $(RTL_PART))
 
-$(ECO_PART)/stamps/synth: private STAMP_SETTINGS =
+$(ECO_PART)/stamps/synth: private STAMP_SETTINGS = $(ECO_CELL_KINDS)
 $(ECO_PART)/stamps/synth: $(ECO_PART_RTL) constraints/csir_part/flow.sdc tools/synth.tcl $(SYNTH_LIBS) \
     $(MACRO_LIBS) FORCE
 	$(update_stamp)
@@ -102,7 +102,8 @@ $(ECO_PART)/1_synth.v $(ECO_PART)/1_synth.sdc &: $(ECO_PART)/stamps/synth
 	rm -rf $(ECO_PART)/stages
 	$(SYNTH) tools/synth.tcl top csir_part out $(ECO_PART) threads $(SYNTH_THREADS) \
 	  platform $(PLATFORM_DIR) libs '$(SYNTH_LIBS)' macro_libs '$(MACRO_LIBS)' box_libs '' \
-	  sdc constraints/csir_part/flow.sdc files '$(ECO_PART_RTL)' 2>&1 | tee $(ECO_PART)/logs/1_synth.log
+	  sdc constraints/csir_part/flow.sdc files '$(ECO_PART_RTL)' logic_cells '$(ECO_CELL_KINDS)' \
+	  2>&1 | tee $(ECO_PART)/logs/1_synth.log
 
 # Equivalence of the ECO's routed netlist and the patched RTL, as for the
 # base, with test_mode held at 0 beside scan_en
