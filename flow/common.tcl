@@ -676,3 +676,305 @@ proc reserve_eco_room {cells extra_area fill keepout} {
   flow_step [format "ECO room: %.1f um square at %.1f %.1f among %d cells" $side $cx $cy [llength $cells]]
   return $blockage
 }
+
+# Spare cells
+
+# Lay cells into the rows that cross a box, nearest the box's middle first,
+# each followed by free sites so that they take about the given share of
+# the rows. Rows end at the macros' halos, so the keep-outs stay free, and
+# a cell never lands on a tap or a blockage. Returns the cells that found
+# no place.
+proc lay_in_rows {cells box fill} {
+  set block [block]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  lassign [lmap value $box {expr {round($value * $dbu)}}] bx0 by0 bx1 by1
+  set middle [expr {($by0 + $by1) / 2}]
+
+  set boxes {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] in {FIRM FIXED LOCKED COVER}} {
+      set b [$inst getBBox]
+      lappend boxes [list [$b xMin] [$b yMin] [$b xMax] [$b yMax]]
+    }
+  }
+  foreach blockage [$block getBlockages] {
+    set b [$blockage getBBox]
+    lappend boxes [list [$b xMin] [$b yMin] [$b xMax] [$b yMax]]
+  }
+  lappend boxes {*}[dict values $::spare_taken]
+  set obstacles {}
+  foreach item $boxes {
+    lassign $item ox0 oy0 ox1 oy1
+    if {$ox0 < $bx1 && $ox1 > $bx0 && $oy0 < $by1 && $oy1 > $by0} {
+      lappend obstacles $item
+    }
+  }
+
+  set rows {}
+  foreach row [$block getRows] {
+    set b [$row getBBox]
+    if {[$b yMin] >= $by0 && [$b yMax] <= $by1 && [$b xMax] > $bx0 && [$b xMin] < $bx1} {
+      lappend rows [list [expr {abs(([$b yMin] + [$b yMax]) / 2 - $middle)}] $row]
+    }
+  }
+  set rows [lmap item [lsort -integer -index 0 $rows] {lindex $item 1}]
+
+  set waiting $cells
+  foreach row $rows {
+    if {![llength $waiting]} {
+      break
+    }
+    set b [$row getBBox]
+    set site [[$row getSite] getWidth]
+    set y [$b yMin]
+    set top [$b yMax]
+    set x [expr {max([$b xMin], $bx0)}]
+    set x [expr {[$b xMin] + (($x - [$b xMin] + $site - 1) / $site) * $site}]
+    set right [expr {min([$b xMax], $bx1)}]
+    while {[llength $waiting] && $x < $right} {
+      set inst [lindex $waiting 0]
+      set width [[$inst getMaster] getWidth]
+      if {$x + $width > $right} {
+        break
+      }
+      set clash 0
+      foreach obstacle $obstacles {
+        lassign $obstacle ox0 oy0 ox1 oy1
+        if {$x < $ox1 && $x + $width > $ox0 && $y < $oy1 && $top > $oy0} {
+          set clash $ox1
+          break
+        }
+      }
+      if {$clash} {
+        set x [expr {[$b xMin] + (($clash - [$b xMin] + $site - 1) / $site) * $site}]
+        continue
+      }
+      $inst setOrient [$row getOrient]
+      $inst setLocation $x $y
+      $inst setPlacementStatus PLACED
+      dict set ::spare_taken [$inst getName] [list $x $y [expr {$x + $width}] $top]
+      set waiting [lrange $waiting 1 end]
+      set gap [expr {int(ceil($width * (1.0 / $fill - 1.0) / $site)) * $site}]
+      set x [expr {$x + $width + $gap}]
+    }
+  }
+  return $waiting
+}
+set spare_taken [dict create]
+
+# The clock net of the register nearest a point, spare flops left out
+proc nearest_clock_net {x y} {
+  set best ""
+  set distance 1e18
+  foreach inst [[block] getInsts] {
+    set master [$inst getMaster]
+    if {![$master isSequential] || [string match spare_* [$inst getName]]} {
+      continue
+    }
+    set clock [$inst findITerm CLK]
+    if {$clock eq "NULL" || [$clock getNet] eq "NULL"} {
+      continue
+    }
+    lassign [instance_center $inst] cx cy
+    set d [expr {abs($cx - $x) + abs($cy - $y)}]
+    if {$d < $distance} {
+      set distance $d
+      set best [$clock getNet]
+    }
+  }
+  if {$best eq ""} {
+    error "no register with a clock near $x $y"
+  }
+  return $best
+}
+
+# Add a group of spare cells named spare_NAME_KIND_N, with their inputs on
+# tie cells (one for each cluster of cells), outputs open, and lay them into
+# the rows of a box. Gates and ties keep dont_touch. Flops stay free for the
+# tree builder: they take the scan enable and the given clock net, or the
+# nearest register's, and join the chains when these are stitched.
+proc add_spare_group {name kinds box fill cluster {clock_net ""}} {
+  set block [block]
+  set db [ord::get_db]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  lassign $box x0 y0 x1 y1
+  if {$clock_net eq ""} {
+    set clock_net [nearest_clock_net [expr {round(($x0 + $x1) / 2 * $dbu)}] [expr {round(($y0 + $y1) / 2 * $dbu)}]]
+  }
+  set enable [[$block findBTerm scan_en] getNet]
+  set tie_master [$db findMaster TIELOx1_ASAP7_75t_R]
+
+  set spares {}
+  foreach {kind count} $kinds {
+    set master [$db findMaster ${kind}_ASAP7_75t_R]
+    if {$master eq "NULL"} {
+      error "no spare master ${kind}_ASAP7_75t_R"
+    }
+    for {set n 0} {$n < $count} {incr n} {
+      lappend spares [odb::dbInst_create $block $master "spare_${name}_[string tolower $kind]_$n"]
+    }
+  }
+
+  # Interleave the kinds, so that every part of the box holds each kind
+  set mixed {}
+  set by_kind [dict create]
+  foreach inst $spares {
+    dict lappend by_kind [[$inst getMaster] getName] $inst
+  }
+  while {[dict size $by_kind]} {
+    foreach kind [dict keys $by_kind] {
+      set list [dict get $by_kind $kind]
+      lappend mixed [lindex $list 0]
+      if {[llength $list] > 1} {
+        dict set by_kind $kind [lrange $list 1 end]
+      } else {
+        dict unset by_kind $kind
+      }
+    }
+  }
+
+  # Give each cluster a tie at its head
+  set ordered {}
+  set ties 0
+  for {set i 0} {$i < [llength $mixed]} {incr i $cluster} {
+    set tie [odb::dbInst_create $block $tie_master "spare_${name}_tie_$ties"]
+    set net [odb::dbNet_create $block "spare_${name}_low_$ties"]
+    [$tie findITerm L] connect $net
+    lappend ordered $tie
+    foreach inst [lrange $mixed $i [expr {$i + $cluster - 1}]] {
+      foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal] || [$iterm getSigType] in {POWER GROUND}} {
+          continue
+        }
+        switch [[$iterm getMTerm] getName] {
+          CLK { $iterm connect $clock_net }
+          SE { $iterm connect $enable }
+          SI { }
+          default { $iterm connect $net }
+        }
+      }
+      if {![[$inst getMaster] isSequential]} {
+        $inst setDoNotTouch 1
+      }
+      lappend ordered $inst
+    }
+    $tie setDoNotTouch 1
+    $net setDoNotTouch 1
+    incr ties
+  }
+
+  # Widen the box until every cell has a place
+  set waiting $ordered
+  for {set attempt 0} {[llength $waiting]} {incr attempt} {
+    if {$attempt > 8} {
+      error "spare group $name: [llength $waiting] cells found no row in $box"
+    }
+    set grow [expr {$attempt * 2.0}]
+    set waiting [lay_in_rows $waiting [list [expr {$x0 - $grow}] [expr {$y0 - $grow}] \
+      [expr {$x1 + $grow}] [expr {$y1 + $grow}]] $fill]
+  }
+  flow_step [format "spare group %s: %d cells and %d ties in %.1f %.1f %.1f %.1f, clock %s" \
+    $name [llength $spares] $ties {*}$box [$clock_net getName]]
+  return $spares
+}
+
+# Centres of a regular grid over a box whose points fall on rows
+proc points_on_rows {box columns rows} {
+  set block [block]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  lassign $box x0 y0 x1 y1
+  set points {}
+  for {set j 0} {$j < $rows} {incr j} {
+    for {set i 0} {$i < $columns} {incr i} {
+      set x [expr {$x0 + ($i + 0.5) * ($x1 - $x0) / $columns}]
+      set y [expr {$y0 + ($j + 0.5) * ($y1 - $y0) / $rows}]
+      set px [expr {round($x * $dbu)}]
+      set py [expr {round($y * $dbu)}]
+      foreach row [$block getRows] {
+        set b [$row getBBox]
+        if {$px >= [$b xMin] && $px < [$b xMax] && $py >= [$b yMin] && $py < [$b yMax]} {
+          lappend points [list $x $y]
+          break
+        }
+      }
+    }
+  }
+  return $points
+}
+
+# Hold the spares in place while the rest is placed again around them
+proc hold_spares {status} {
+  foreach inst [[block] getInsts] {
+    if {[string match spare_* [$inst getName]]} {
+      $inst setPlacementStatus $status
+    }
+  }
+}
+
+proc spare_area {kinds} {
+  set area 0.0
+  foreach {kind count} $kinds {
+    lassign [master_size ${kind}_ASAP7_75t_R] width height
+    set area [expr {$area + $count * $width * $height}]
+  }
+  return $area
+}
+
+proc centre_of {insts} {
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set sx 0.0
+  set sy 0.0
+  foreach inst $insts {
+    lassign [instance_center $inst] x y
+    set sx [expr {$sx + $x}]
+    set sy [expr {$sy + $y}]
+  }
+  set count [llength $insts]
+  if {$count == 0} {
+    error "no cells to find the centre of"
+  }
+  return [list [expr {$sx / $count / $dbu}] [expr {$sy / $count / $dbu}]]
+}
+
+# Find a cell by its netlist name, whose brackets the database may hold escaped
+proc instance_by_name {name} {
+  foreach candidate [list $name [string map [list "\[" "\\\[" "\]" "\\\]"] $name]] {
+    set inst [[block] findInst $candidate]
+    if {$inst ne "NULL"} {
+      return $inst
+    }
+  }
+  error "no cell $name"
+}
+
+# Part cells into groups wherever two neighbours along x stand further apart
+# than the gap (um)
+proc split_along_x {insts gap} {
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set keyed [lsort -integer -index 0 [lmap inst $insts {list [lindex [instance_center $inst] 0] $inst}]]
+  set groups {}
+  set group {}
+  set last ""
+  foreach item $keyed {
+    lassign $item x inst
+    if {$last ne "" && ($x - $last) > $gap * $dbu} {
+      lappend groups $group
+      set group {}
+    }
+    lappend group $inst
+    set last $x
+  }
+  if {[llength $group]} {
+    lappend groups $group
+  }
+  return $groups
+}
+
+# Scale a list of kinds and counts by a share, keeping at least a least count
+proc scale_kinds {kinds share least} {
+  set scaled {}
+  foreach {kind count} $kinds {
+    lappend scaled $kind [expr {max($least, int(ceil($count * $share)))}]
+  }
+  return $scaled
+}

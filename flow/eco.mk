@@ -110,6 +110,11 @@ ECO_FINAL := $(addprefix $(ECO_LAYOUT)/6_final,.odb .def .v $(foreach corner,$(V
 ECO_VIEW_FILES := $(ECO_LAYOUT)/$(PART_DESIGN).lef $(foreach corner,$(VIEW_CORNERS),$(ECO_LAYOUT)/$(PART_DESIGN)_$(corner).lib)
 ECO_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7*
 
+# Logic of the ECO netlist maps onto the spare cells' kinds alone
+# (flow/csir_part/setup.tcl), so that the change can take spares in place
+ECO_CELL_KINDS := $(addsuffix _ASAP7_75t_R,INVx1 BUFx2 NAND2x1 NOR2x1 AND2x2 OR2x2 XOR2x1 XNOR2x1 \
+  AOI21x1 OAI21x1 AOI22x1 OAI22x1 AO21x1 AO22x1 AO221x1 AO32x1 OR3x1)
+
 define eco_base_present
 	@for file in $(ECO_BASE).odb $(ECO_BASE).v $(ECO_BASE).def; do \
 	  [ -s $$file ] || { echo "missing base $$file: build the base partition first"; exit 1; }; done
@@ -118,7 +123,7 @@ endef
 .PHONY: part-eco part-eco-gds part-eco-views eco-count
 
 # Find the changed cones and the base signals they can reuse
-$(ECO_STAMPS)/cones: private STAMP_SETTINGS = $(ECO_DONT_USE)
+$(ECO_STAMPS)/cones: private STAMP_SETTINGS = $(ECO_DONT_USE) $(ECO_CELL_KINDS)
 $(ECO_STAMPS)/cones: private STAMP_FILES = $(ECO_BASE).v
 $(ECO_STAMPS)/cones: $(ECO_LAYOUT)/1_synth.v scripts/eco_cones.py FORCE
 	$(eco_base_present)
@@ -127,7 +132,8 @@ $(ECO_STAMPS)/cones: $(ECO_LAYOUT)/1_synth.v scripts/eco_cones.py FORCE
 $(ECO_LAYOUT)/eco_cones.tcl: $(ECO_STAMPS)/cones
 	$(PYTHON) scripts/eco_cones.py --base $(ECO_BASE).v --new $(ECO_LAYOUT)/1_synth.v \
 	  $(addprefix --lib ,$(SYNTH_LIBS) $(MACRO_LIBS)) --endpoint 'u_quantizer\.word\[' \
-	  $(foreach pattern,$(ECO_DONT_USE),--dont-use '$(pattern)') --out $@ 2>&1 | tee $(ECO_LAYOUT)/eco_cones.log
+	  $(foreach pattern,$(ECO_DONT_USE),--dont-use '$(pattern)') $(addprefix --only ,$(ECO_CELL_KINDS)) \
+	  --out $@ 2>&1 | tee $(ECO_LAYOUT)/eco_cones.log
 
 # Take the cones into the routed database, route them and write the final views
 $(ECO_STAMPS)/final: private STAMP_SETTINGS =

@@ -230,12 +230,14 @@ def truth_table(text, pins):
     return table
 
 
-def complements(cells, dont_use):
+def complements(cells, dont_use, only):
     found = {}
     for master, cell in cells.items():
         if cell["sequential"] or len(cell["outputs"]) != 1:
             continue
         if any(fnmatch.fnmatch(master, pattern) for pattern in dont_use):
+            continue
+        if only and not any(fnmatch.fnmatch(master, pattern) for pattern in only):
             continue
         (output, text), = cell["outputs"].items()
         pins = tuple(sorted(set(re.findall(r"[A-Za-z_]\w*", text))))
@@ -245,8 +247,8 @@ def complements(cells, dont_use):
     return found
 
 
-def merge_inverters(table, ends, cells, dont_use):
-    library = complements(cells, dont_use)
+def merge_inverters(table, ends, cells, dont_use, only):
+    library = complements(cells, dont_use, only)
     flavour = lambda master: master.rsplit("_", 1)[-1]
     merged = 0
     changed = True
@@ -318,6 +320,8 @@ def main():
     parser.add_argument("--out", required=True)
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--dont-use", action="append", default=[], help="cells not to swap in")
+    parser.add_argument("--only", action="append", default=[], help="the only cells to swap in, where given")
+    parser.add_argument("--spares", default="spare_*", help="names of the base's spare cells, which the new netlist lacks")
     arguments = parser.parse_args()
 
     cells = read_liberty(arguments.lib)
@@ -330,7 +334,8 @@ def main():
     registers = lambda netlist: {name for name, (master, _) in netlist.instances.items()
                                  if netlist.cells[master]["sequential"]}
     added = sorted(registers(new) - registers(base))
-    dropped = sorted(registers(base) - registers(new))
+    dropped = sorted(name for name in registers(base) - registers(new)
+                     if not fnmatch.fnmatchcase(name, arguments.spares))
     print(f"eco_cones: {len(added)} registers only in the new netlist, {len(dropped)} only in the base")
     for name in added:
         print(f"  added register {name} ({new.instances[name][0]})")
@@ -408,7 +413,7 @@ def main():
             master, connections = copied[name]
             table[name] = [master, dict(connections)]
     before = len(table)
-    merged = merge_inverters(table, ends, cells, arguments.dont_use)
+    merged = merge_inverters(table, ends, cells, arguments.dont_use, arguments.only)
     print(f"eco_cones: {before} new cells, {merged} inverters merged into their neighbours")
 
     # Write the patch as Tcl lists

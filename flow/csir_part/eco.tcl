@@ -1,9 +1,10 @@
-# Partition ECO, rounding quantizer
+# Partition ECO, rounding quantizer, on spare cells
 
 source [file join [file dirname [info script]] setup.tcl]
 
 set base_odb [flow_setting BASE_ODB [file dirname [file dirname $build_dir]]/csir_part/6_final.odb]
 set cones [flow_setting ECO_CONES $build_dir/eco_cones.tcl]
+set assignment_file [flow_setting ECO_ASSIGNMENT $build_dir/spare_assignment.txt]
 if {[file normalize [file dirname $base_odb]] eq [file normalize $build_dir]} {
   error "the ECO would write over the base in $build_dir"
 }
@@ -18,7 +19,7 @@ set_max_transition $clock_slew -clock_path [all_clocks]
 flow_step "read $base_odb"
 
 set block [block]
-set db [ord::get_db]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 source $cones
 
 # Nets whose pins change, by name, for the router
@@ -27,11 +28,6 @@ proc touch {net} {
   if {$net ne "NULL"} {
     dict set ::touched [$net getName] 1
   }
-}
-
-proc is_logic {inst} {
-  set master [$inst getMaster]
-  return [expr {![$master isSequential] && ![$master isBlock] && [$master getType] eq "CORE"}]
 }
 
 proc load_count {net} {
@@ -47,7 +43,7 @@ proc load_count {net} {
 # Record where every cell stands, to count what moves
 set base_places [dict create]
 foreach inst [$block getInsts] {
-  dict set base_places [$inst getName] [list {*}[$inst getLocation] [$inst getOrient] [$inst getPlacementStatus]]
+  dict set base_places [$inst getName] [list {*}[$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
 }
 
 # Stop on any new register but bit 2 of the held values
@@ -59,44 +55,313 @@ foreach flop $eco_flops {
 }
 flow_step "[llength $eco_flops] registers, [llength $eco_cells] cells and [llength $eco_endpoints] D pins to take in"
 
-# Take out the fill so that the new cells find room
-remove_fillers
-global_route -start_incremental
+# List the pool's unused spares by kind: gates with an open output, flops
+# whose D input is still on a spare tie. The array stays for later fixes.
+set spare_pattern spare_pool*
+proc spare_tie_net {net} {
+  return [expr {$net ne "NULL" && [string match spare_*_low_* [$net getName]]}]
+}
+set free [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![string match $spare_pattern $name] || [string match spare_*_tie_* $name]} {
+    continue
+  }
+  set master [$inst getMaster]
+  if {[$master isSequential]} {
+    set unused [spare_tie_net [[$inst findITerm D] getNet]]
+  } else {
+    set unused [expr {[[$inst getFirstOutput] getNet] eq "NULL"}]
+  }
+  if {$unused} {
+    dict lappend free [$master getName] $inst
+  }
+}
+foreach kind [lsort [dict keys $free]] {
+  flow_step "[llength [dict get $free $kind]] unused spares of $kind"
+}
 
-# Add the registers beside their bit-3 neighbours, on the same clock net and
-# scan enable, as scan flops like every other register
-set flop_nets [dict create]
-set added_flops {}
+# Trace a clock pin back through buffers and inverters to its clock gate
+proc clock_gate_of {inst} {
+  set iterm [$inst findITerm CLK]
+  for {set depth 0} {$depth < 32} {incr depth} {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [llength [$net getBTerms]]} {
+      return ""
+    }
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver [$candidate getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    if {[string match ICG* [[$driver getMaster] getName]]} {
+      return [$driver getName]
+    }
+    set iterm [$driver findITerm A]
+    if {$iterm eq "NULL"} {
+      return ""
+    }
+  }
+  return ""
+}
+
+proc centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc distance {a b} {
+  return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+}
+
+# Take a spare flop for each new register, on the clock gate of its bit-3
+# neighbour, nearest that neighbour
+set flop_of [dict create]
+set flop_kind [dict create]
 foreach flop $eco_flops {
   lassign $flop name master
+  set neighbour [instance_by_name [string map {{][2]$} {][3]$}} $name]]
+  set gate [clock_gate_of $neighbour]
   if {![regexp {^DFFHQNx([0-9]+)_ASAP7_75t_(.+)$} $master -> size vt]} {
     error "no scan twin for $master of $name"
   }
-  set neighbour [$block findInst [string map {{][2]$} {][3]$}} $name]]
-  if {$neighbour eq "NULL"} {
-    error "no bit-3 neighbour for $name"
+  set best ""
+  foreach kind [dict keys $free] {
+    if {![string match SDFH* $kind]} {
+      continue
+    }
+    foreach spare [dict get $free $kind] {
+      if {[clock_gate_of $spare] ne $gate} {
+        continue
+      }
+      set d [distance [centre $spare] [centre $neighbour]]
+      if {$best eq "" || $d < $best_distance} {
+        set best $spare
+        set best_distance $d
+      }
+    }
   }
-  # Escape the brackets as the base names do, or the DEF reads them as bits
-  set flop [odb::dbInst_create $block [$db findMaster SDFHx${size}_ASAP7_75t_$vt] \
-    [string map [list "\[" "\\\[" "\]" "\\\]"] $name]]
-  foreach pin {CLK SE} {
-    set net [[$neighbour findITerm $pin] getNet]
-    [$flop findITerm $pin] connect $net
-    touch $net
+  if {$best eq ""} {
+    error "no unused spare flop on clock gate $gate for $name"
   }
-  set output [odb::dbNet_create $block "eco_flop_[llength $added_flops]"]
-  [$flop findITerm QN] connect $output
-  touch $output
-  $flop setLocation {*}[$neighbour getLocation]
-  $flop setOrient [$neighbour getOrient]
-  $flop setPlacementStatus PLACED
-  dict set flop_nets $name $output
-  lappend added_flops [list $flop $neighbour]
-  flow_step "added $name as [[$flop getMaster] getName], clock net [[[$flop findITerm CLK] getNet] getName]"
+  set kind [[$best getMaster] getName]
+  dict set free $kind [lsearch -all -inline -not -exact [dict get $free $kind] $best]
+  dict set flop_of $name $best
+  flow_step [format "%s takes %s on %s, %.1f um from its neighbour" $name [$best getName] $gate \
+    [expr {$best_distance / double($dbu)}]]
 }
 
-# Copy the new cells, connected to new nets, to the base nets that carry the
-# same signal, and to the new registers
+# Take a spare gate for each new cell. Cells go in order of their distance
+# from placed pins, each to the unused spare of its kind nearest the middle
+# of the pins that it joins, and then trade places with spares of their
+# kind while that shortens their wires.
+set cell_of [dict create]
+set pins_of [dict create]
+foreach cell $eco_cells {
+  lassign $cell source master connections
+  if {![dict exists $free $master]} {
+    error "$source needs $master, which no spare offers"
+  }
+  dict set pins_of $source [concat {*}$connections]
+}
+
+# The places that a reference joins, as far as they are known
+set users [dict create]
+foreach cell $eco_cells {
+  lassign $cell source master connections
+  foreach {pin reference} [dict get $pins_of $source] {
+    if {[lindex $reference 0] eq "new"} {
+      dict lappend users [lindex $reference 1] $source
+    }
+  }
+}
+foreach endpoint $eco_endpoints {
+  lassign $endpoint name pin reference
+  if {[lindex $reference 0] eq "new"} {
+    dict lappend users [lindex $reference 1] "endpoint:$name"
+  }
+}
+
+proc places_of_reference {reference skip} {
+  global block cell_of flop_of users
+  lassign $reference kind first second
+  set places {}
+  switch $kind {
+    base {
+      set net [[[instance_by_name $first] findITerm $second] getNet]
+      if {$net ne "NULL"} {
+        foreach iterm [$net getITerms] {
+          lappend places [centre [$iterm getInst]]
+        }
+      }
+    }
+    flop {
+      lappend places [centre [dict get $flop_of $first]]
+    }
+  }
+  if {$kind eq "new" && [dict exists $users $first]} {
+    foreach user [dict get $users $first] {
+      if {$user eq $skip} {
+        continue
+      }
+      if {[string match endpoint:* $user]} {
+        set name [string range $user 9 end]
+        if {[dict exists $flop_of $name]} {
+          lappend places [centre [dict get $flop_of $name]]
+        } else {
+          lappend places [centre [instance_by_name $name]]
+        }
+      } elseif {[dict exists $cell_of $user]} {
+        lappend places [centre [dict get $cell_of $user]]
+      }
+    }
+  }
+  return $places
+}
+
+# Wire length, by half perimeters, of the nets of one cell at a place
+proc cell_cost {source place} {
+  global pins_of
+  set cost 0
+  foreach {pin reference} [dict get $pins_of $source] {
+    set places [places_of_reference $reference $source]
+    lappend places $place
+    set xs [lmap p $places {lindex $p 0}]
+    set ys [lmap p $places {lindex $p 1}]
+    set cost [expr {$cost + [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+      + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  }
+  return $cost
+}
+
+proc known_middle {source} {
+  global pins_of
+  set sx 0
+  set sy 0
+  set count 0
+  foreach {pin reference} [dict get $pins_of $source] {
+    foreach place [places_of_reference $reference $source] {
+      incr sx [lindex $place 0]
+      incr sy [lindex $place 1]
+      incr count
+    }
+  }
+  if {$count == 0} {
+    return ""
+  }
+  return [list [expr {$sx / $count}] [expr {$sy / $count}]]
+}
+
+set waiting [lmap cell $eco_cells {lindex $cell 0}]
+set master_of [dict create]
+foreach cell $eco_cells {
+  dict set master_of [lindex $cell 0] [lindex $cell 1]
+}
+while {[llength $waiting]} {
+  set next {}
+  set progress 0
+  foreach source $waiting {
+    set middle [known_middle $source]
+    if {$middle eq ""} {
+      lappend next $source
+      continue
+    }
+    set kind [dict get $master_of $source]
+    set best ""
+    foreach spare [dict get $free $kind] {
+      set d [distance [centre $spare] $middle]
+      if {$best eq "" || $d < $best_distance} {
+        set best $spare
+        set best_distance $d
+      }
+    }
+    if {$best eq ""} {
+      error "no unused spare of $kind left for $source"
+    }
+    dict set free $kind [lsearch -all -inline -not -exact [dict get $free $kind] $best]
+    dict set cell_of $source $best
+    set progress 1
+  }
+  if {!$progress} {
+    error "[llength $next] ECO cells join no placed pin: [lrange $next 0 4]"
+  }
+  set waiting $next
+}
+
+for {set pass 0} {$pass < 6} {incr pass} {
+  set gained 0
+  foreach source [dict keys $cell_of] {
+    set kind [dict get $master_of $source]
+    set here [dict get $cell_of $source]
+    set cost [cell_cost $source [centre $here]]
+    foreach spare [dict get $free $kind] {
+      set trial [cell_cost $source [centre $spare]]
+      if {$trial < $cost} {
+        dict set free $kind [concat [lsearch -all -inline -not -exact [dict get $free $kind] $spare] [list $here]]
+        dict set cell_of $source $spare
+        set gained [expr {$gained + $cost - $trial}]
+        set here $spare
+        set cost $trial
+      }
+    }
+  }
+  set by_kind [dict create]
+  foreach source [dict keys $cell_of] {
+    dict lappend by_kind [dict get $master_of $source] $source
+  }
+  foreach kind [dict keys $by_kind] {
+    set sources [dict get $by_kind $kind]
+    for {set i 0} {$i < [llength $sources]} {incr i} {
+      for {set j [expr {$i + 1}]} {$j < [llength $sources]} {incr j} {
+        set a [lindex $sources $i]
+        set b [lindex $sources $j]
+        set place_a [centre [dict get $cell_of $a]]
+        set place_b [centre [dict get $cell_of $b]]
+        set before [expr {[cell_cost $a $place_a] + [cell_cost $b $place_b]}]
+        set after [expr {[cell_cost $a $place_b] + [cell_cost $b $place_a]}]
+        if {$after < $before} {
+          set spare_a [dict get $cell_of $a]
+          dict set cell_of $a [dict get $cell_of $b]
+          dict set cell_of $b $spare_a
+          set gained [expr {$gained + $before - $after}]
+        }
+      }
+    }
+  }
+  flow_step [format "assignment pass %d shortened the wires by %.1f um" $pass [expr {$gained / double($dbu)}]]
+  if {$gained == 0} {
+    break
+  }
+}
+
+# Free a spare's pins from its tie and from dont_touch
+proc release_spare {inst} {
+  $inst setDoNotTouch 0
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {[$iterm isInputSignal] && [spare_tie_net $net]} {
+      $net setDoNotTouch 0
+      $iterm disconnect
+      touch $net
+    }
+  }
+}
+
+# Rewire: the registers' outputs keep their chain nets and gain the cones
+set flop_nets [dict create]
+foreach name [dict keys $flop_of] {
+  set spare [dict get $flop_of $name]
+  set net [[$spare findITerm QN] getNet]
+  if {$net eq "NULL"} {
+    error "spare flop [$spare getName] is in no scan chain"
+  }
+  dict set flop_nets $name $net
+}
+
 set new_nets [dict create]
 proc new_net {name} {
   global new_nets block
@@ -124,14 +389,10 @@ proc reference_net {reference} {
       return [$bterm getNet]
     }
     base {
-      set inst [$block findInst $first]
-      if {$inst eq "NULL"} {
-        error "no base cell $first"
-      }
-      set iterm [$inst findITerm $second]
+      set iterm [[instance_by_name $first] findITerm $second]
       set net [$iterm getNet]
       if {$net eq "NULL"} {
-        set net [odb::dbNet_create $block "eco_tap_[$inst getId]_$second"]
+        set net [odb::dbNet_create $block "eco_tap_[[$iterm getInst] getId]_$second"]
         $iterm connect $net
       }
       return $net
@@ -140,91 +401,48 @@ proc reference_net {reference} {
   error "unknown reference $reference"
 }
 
-set added_cells {}
-foreach cell $eco_cells {
-  lassign $cell source master connections
-  set inst [odb::dbInst_create $block [$db findMaster $master] "eco_cell_[llength $added_cells]"]
-  if {$inst eq "NULL"} {
-    error "could not add $master for $source"
-  }
-  foreach {pin reference} [concat {*}$connections] {
+foreach source [dict keys $cell_of] {
+  set spare [dict get $cell_of $source]
+  release_spare $spare
+  foreach {pin reference} [dict get $pins_of $source] {
+    set iterm [$spare findITerm $pin]
+    if {$iterm eq "NULL"} {
+      error "[$spare getName] has no pin $pin"
+    }
     set net [reference_net $reference]
-    [$inst findITerm $pin] connect $net
+    $iterm connect $net
     touch $net
   }
-  lappend added_cells $inst
 }
 
-# Move each D pin to its new cone and keep the nets that it leaves
-set left {}
+# Move each D pin to its new cone. A base register's old cone stays in
+# place, unloaded, since the change keeps every cell.
 foreach endpoint $eco_endpoints {
   lassign $endpoint name pin reference
-  set iterm [[$block findInst $name] findITerm $pin]
+  if {[dict exists $flop_of $name]} {
+    set spare [dict get $flop_of $name]
+    release_spare $spare
+    set iterm [$spare findITerm $pin]
+  } else {
+    set iterm [[instance_by_name $name] findITerm $pin]
+  }
   set old [$iterm getNet]
-  $iterm disconnect
+  if {$old ne "NULL"} {
+    $iterm disconnect
+    touch $old
+  }
   set net [reference_net $reference]
   $iterm connect $net
   touch $net
-  if {$old ne "NULL"} {
-    touch $old
-    lappend left $old
+}
+foreach spare [dict values $flop_of] {
+  foreach pin {D SI SE CLK} {
+    if {[[$spare findITerm $pin] getNet] eq "NULL"} {
+      error "[$spare getName] has no net on $pin"
+    }
   }
 }
-
-# Remove the base cells that drive nothing any more, back through their inputs
-set removed {}
-set removed_nets [dict create]
-while {[llength $left]} {
-  set left [lassign $left net]
-  if {[dict exists $removed_nets $net]} {
-    continue
-  }
-  if {[load_count $net] > 0} {
-    continue
-  }
-  set driver ""
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set driver [$iterm getInst]
-    }
-  }
-  if {$driver eq "" || ![is_logic $driver]} {
-    continue
-  }
-  set busy 0
-  foreach iterm [$driver getITerms] {
-    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [load_count [$iterm getNet]] > 0} {
-      set busy 1
-    }
-  }
-  if {$busy} {
-    continue
-  }
-  set inputs {}
-  foreach iterm [$driver getITerms] {
-    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
-      lappend inputs [$iterm getNet]
-    }
-  }
-  lappend removed [$driver getName]
-  set outputs {}
-  foreach iterm [$driver getITerms] {
-    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
-      lappend outputs [$iterm getNet]
-    }
-  }
-  odb::dbInst_destroy $driver
-  foreach output $outputs {
-    dict unset touched [$output getName]
-    dict set removed_nets $output 1
-    odb::dbNet_destroy $output
-  }
-  foreach input $inputs {
-    touch $input
-    lappend left $input
-  }
-}
-flow_step "removed [llength $removed] base cells that drove only the old D pins"
+flow_step "rewired [dict size $cell_of] spare gates, [dict size $flop_of] spare flops"
 
 # Follow a scan chain from a net to the next scan input or scan_out port,
 # through buffers, and give the pins on the way
@@ -259,16 +477,12 @@ proc chain_path {net {depth 0}} {
   return {}
 }
 
-proc chain_end {net} {
-  return [lindex [chain_path $net] end]
-}
-
 proc chain_flops {index} {
   global block
   set flops {}
   set net [[$block findBTerm "scan_in\[$index\]"] getNet]
   while {1} {
-    set step [chain_end $net]
+    set step [lindex [chain_path $net] end]
     if {$step eq ""} {
       error "chain $index ends without scan_out after [llength $flops] flops"
     }
@@ -281,171 +495,46 @@ proc chain_flops {index} {
   }
 }
 
-proc chain_lengths {} {
-  global scan_chains
-  set lengths {}
-  for {set index 0} {$index < $scan_chains} {incr index} {
-    lappend lengths [llength [chain_flops $index]]
-  }
-  return $lengths
-}
-
-# Put each new register in its neighbour's chain, right behind it, so that
-# the chain keeps its QN to SI order. The chain's own buffers after the last
-# net that it shares with logic move behind the new register.
-set lengths_before [chain_lengths]
-foreach item $added_flops {
-  lassign $item flop neighbour
-  set previous [[$neighbour findITerm QN] getNet]
-  set path [chain_path $previous]
-  if {![llength $path]} {
-    error "no chain after [$neighbour getName]"
-  }
-  set net $previous
-  set cut [lindex $path 0]
-  foreach pin $path {
-    if {[load_count $net] > 1} {
-      set cut $pin
-    }
-    if {![string match *dbBTerm $pin] && [[$pin getMTerm] getName] ne "SI"} {
-      set net [[[$pin getInst] findITerm Y] getNet]
-    }
-  }
-  touch [$cut getNet]
-  $cut disconnect
-  $cut connect [[$flop findITerm QN] getNet]
-  [$flop findITerm SI] connect $previous
-  touch $previous
-}
-set lengths_after [chain_lengths]
-flow_step "scan chains before: $lengths_before"
-flow_step "scan chains after:  $lengths_after"
+# Record where each new register sits in its chain
+set chain_places [dict create]
 for {set index 0} {$index < $scan_chains} {incr index} {
   set members [chain_flops $index]
-  foreach item $added_flops {
-    set name [[lindex $item 0] getName]
-    set position [lsearch -exact $members $name]
+  foreach name [dict keys $flop_of] {
+    set position [lsearch -exact $members [[dict get $flop_of $name] getName]]
     if {$position >= 0} {
-      flow_step "chain $index holds $name at $position of [llength $members]"
+      dict set chain_places $name [list $index $position [llength $members]]
     }
-  }
-  if {[llength $members] > $chain_limit} {
-    error "chain $index holds [llength $members] flops, over $chain_limit"
   }
 }
 
-# Start each new cell at the middle of the placed cells that it connects to
-set fresh [dict create]
-foreach inst $added_cells {
-  dict set fresh [$inst getName] 1
-}
-foreach item $added_flops {
-  dict set fresh [[lindex $item 0] getName] 1
-}
-for {set pass 0} {$pass < 30} {incr pass} {
-  set waiting 0
-  foreach inst $added_cells {
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-      continue
-    }
-    incr waiting
-    set sx 0
-    set sy 0
-    set count 0
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
-        continue
-      }
-      foreach other [$net getITerms] {
-        set neighbour [$other getInst]
-        if {$neighbour eq $inst || [$neighbour getPlacementStatus] eq "NONE" || [$neighbour getPlacementStatus] eq "UNPLACED"} {
-          continue
-        }
-        lassign [instance_center $neighbour] x y
-        incr sx $x
-        incr sy $y
-        incr count
-      }
-    }
-    if {$count > 0} {
-      $inst setLocation [expr {$sx / $count}] [expr {$sy / $count}]
-      $inst setPlacementStatus PLACED
-    }
+# Write the assignment
+set out [open $assignment_file w]
+puts $out "# Spare cells taken by the rounding ECO: new cell, spare, kind, place (um)"
+foreach name [lsort [dict keys $flop_of]] {
+  set spare [dict get $flop_of $name]
+  lassign [$spare getLocation] x y
+  if {![dict exists $chain_places $name]} {
+    error "$name is in no chain"
   }
-  if {$waiting == 0} {
-    break
-  }
+  lassign [dict get $chain_places $name] chain position length
+  puts $out [format "register %s %s %s %.3f %.3f chain %d position %d of %d" $name [$spare getName] \
+    [[$spare getMaster] getName] [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] $chain $position $length]
 }
-foreach inst $added_cells {
-  if {[$inst getPlacementStatus] ne "PLACED"} {
-    error "no placed cell near [$inst getName]"
-  }
+foreach source [lsort [dict keys $cell_of]] {
+  set spare [dict get $cell_of $source]
+  lassign [$spare getLocation] x y
+  puts $out [format "gate %s %s %s %.3f %.3f" $source [$spare getName] [[$spare getMaster] getName] \
+    [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
 }
+close $out
+flow_step "wrote $assignment_file"
 
-# Legalize the new cells alone: every other cell is locked meanwhile
-set locked {}
-foreach inst [$block getInsts] {
-  if {![dict exists $fresh [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-flow_step "legalizing [dict size $fresh] new cells, [llength $locked] cells locked"
-detailed_placement
-
-# Size the new cells for the quantizer's bound. Every base cell is held by
-# dont_touch and no buffer may be added, so that only new cells change.
-keep_eco_slack
-estimate_parasitics -placement
-set held_back {}
-foreach inst [$block getInsts] {
-  if {![dict exists $fresh [$inst getName]] && ![$inst isDoNotTouch]} {
-    $inst setDoNotTouch 1
-    lappend held_back $inst
-  }
-}
-report_eco_slack
-repair_timing -setup -sequence {size vt_swap} -setup_margin 0 -hold_margin -1 -skip_last_gasp
-foreach inst $held_back {
-  $inst setDoNotTouch 0
-}
-unset_path_exceptions -through [get_pins -of_objects [get_cells $eco_pattern] -filter "direction != internal"]
-
-# Take out any buffer that the repair added for hold all the same, because
-# the ECO must not change base nets. Hold is checked on the routed layout.
-foreach inst [$block getInsts] {
-  if {[dict exists $fresh [$inst getName]] || [dict exists $base_places [$inst getName]]} {
-    continue
-  }
-  set input [[$inst findITerm A] getNet]
-  set output [[$inst findITerm Y] getNet]
-  if {$input eq "NULL" || $output eq "NULL"} {
-    error "timing repair added [$inst getName], which is no buffer"
-  }
-  foreach iterm [$output getITerms] {
-    if {[$iterm isInputSignal]} {
-      $iterm disconnect
-      $iterm connect $input
-    }
-  }
-  foreach bterm [$output getBTerms] {
-    $bterm disconnect
-    $bterm connect $input
-  }
-  flow_step "took out [$inst getName], which the repair added on [$input getName]"
-  odb::dbInst_destroy $inst
-  odb::dbNet_destroy $output
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement
+# Report the quantizer's timing before routing
 estimate_parasitics -placement
 report_eco_slack
 
-# Route the changed nets again
+# Route the changed nets again, every cell where it stands
+global_route -start_incremental
 set rerouted 0
 foreach name [dict keys $touched] {
   set net [$block findNet $name]
@@ -466,50 +555,47 @@ flow_step "$antennas antenna violations"
 if {$antennas > 0} {
   error "$antennas antenna violations, see $build_dir/6_eco_antenna.rpt"
 }
-
-# Fill the rows again as the final stage does
-filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
-                  FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 global_connect
 check_placement
 
-# Count added, removed and moved cells, tap and fill left out
-set physical {TAPCELL* FILLER* DECAP*}
-proc is_physical {master} {
-  foreach pattern $::physical {
-    if {[string match $pattern $master]} {
-      return 1
-    }
-  }
-  return 0
-}
+# Count added, removed, moved and changed cells, which must all be none
 set added 0
 set moved 0
+set changed 0
+set seen [dict create]
 foreach inst [$block getInsts] {
-  if {[is_physical [[$inst getMaster] getName]]} {
-    continue
-  }
   set name [$inst getName]
   if {![dict exists $base_places $name]} {
     incr added
     continue
   }
-  lassign [dict get $base_places $name] x y orient
+  dict set seen $name 1
+  lassign [dict get $base_places $name] x y orient master
   lassign [$inst getLocation] nx ny
   if {$x != $nx || $y != $ny || $orient ne [$inst getOrient]} {
     incr moved
   }
+  if {$master ne [[$inst getMaster] getName]} {
+    incr changed
+  }
 }
-flow_step "cells added $added, removed [llength $removed], moved $moved"
+set removed [expr {[dict size $base_places] - [dict size $seen]}]
+flow_step "cells added $added, removed $removed, moved $moved, changed $changed"
+if {$added || $removed || $moved || $changed} {
+  error "the ECO changed the cells: added $added, removed $removed, moved $moved, changed $changed"
+}
 
 # Write the database and DEF before extraction, which drops the router's patches
 write_stage $build_dir 6_final
 
+set physical {TAPCELL* FILLER* DECAP*}
 set physical_masters {}
 foreach inst [$block getInsts] {
   set name [[$inst getMaster] getName]
-  if {[is_physical $name] && $name ni $physical_masters} {
-    lappend physical_masters $name
+  foreach pattern $physical {
+    if {[string match $pattern $name] && $name ni $physical_masters} {
+      lappend physical_masters $name
+    }
   }
 }
 write_verilog -remove_cells $physical_masters $build_dir/6_final.v
@@ -539,10 +625,13 @@ set words [get_cells {u_builder.u_quantizer.word*}]
 set held_to_word [lindex [find_timing_paths -path_delay max -from $held -to $words] 0]
 flow_step [format "held to word setup slack %.1f ps" [get_property $held_to_word slack]]
 report_checks -path_delay max -from $held -to $words -format full_clock -fields {fanout slew}
-set new_flops [get_cells [lmap item $added_flops {string map {\[ \\[ \] \\]} [[lindex $item 0] getName]}]]
+set new_flops [get_cells [lmap spare [dict values $flop_of] {$spare getName}]]
 flow_step [format "new held bit-2 registers: setup slack %.1f ps, hold slack %.1f ps" \
   [get_property [lindex [find_timing_paths -path_delay max -to $new_flops] 0] slack] \
   [get_property [lindex [find_timing_paths -path_delay min -to $new_flops] 0] slack]]
+set from_new [lindex [find_timing_paths -path_delay max -from $new_flops] 0]
+flow_step [format "from the new registers: setup slack %.1f ps" [get_property $from_new slack]]
 report_checks -path_delay max -to $new_flops -format full_clock -fields {fanout slew}
 report_checks -path_delay min -to $new_flops -format full_clock
+report_checks -path_delay max -from $new_flops -format full_clock -fields {fanout slew}
 report_checks -path_delay min -from $held -to $words -format full_clock

@@ -13,12 +13,43 @@ set density [flow_setting PLACE_DENSITY 0.62]
 flow_step "global placement at density $density"
 global_placement -timing_driven -density $density
 
-# Keep room for the quantizer's rounding ECO by blocking a square among its
-# cells until the cells are legal. Legalization checks flag the taps under a
-# blockage, so it must not stay in the database.
-set eco_cells [instances_named $eco_pattern]
-set eco_blockage [reserve_eco_room $eco_cells $eco_area $eco_fill $keepout]
+# Add the spare pool among the quantizer's registers, with its flops on the
+# held values' clock net. Where the registers lie in groups apart, each group
+# gets its share of the pool, and at least a few of each kind.
+set anchors {}
+foreach pattern $pool_anchor {
+  lappend anchors {*}[instances_named $pattern]
+}
+set pool_clock [[[instance_by_name $pool_clock_register] findITerm CLK] getNet]
+set parts [split_along_x $anchors $pool_gap]
+set index 0
+foreach part $parts {
+  set share [expr {double([llength $part]) / [llength $anchors]}]
+  set kinds [scale_kinds $spare_pool_kinds $share 4]
+  lassign [centre_of $part] pool_x pool_y
+  set pool_side [expr {sqrt([spare_area $kinds] / $spare_fill)}]
+  add_spare_group pool$index $kinds [list [expr {$pool_x - $pool_side / 2}] [expr {$pool_y - $pool_side / 2}] \
+    [expr {$pool_x + $pool_side / 2}] [expr {$pool_y + $pool_side / 2}]] $spare_fill $spare_cluster $pool_clock
+  incr index
+}
+
+# Add the spare groups on a grid over the core
+set core [[block] getCoreArea]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set core_box [lmap value [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]] {expr {$value / double($dbu)}}]
+set index 0
+foreach point [points_on_rows $core_box {*}$spare_array] {
+  lassign $point x y
+  set half [expr {$spare_group_side / 2}]
+  add_spare_group [format g%02d $index] $spare_group_kinds \
+    [list [expr {$x - $half}] [expr {$y - $half}] [expr {$x + $half}] [expr {$y + $half}]] $spare_fill $spare_cluster
+  incr index
+}
+
+# Place the logic again around the spares, which then legalize with the rest
+hold_spares FIRM
 global_placement -incremental -timing_driven -density $density
+hold_spares PLACED
 
 # Stitch scan chains
 set chain_lengths [stitch_chains [scan_flops] 0 $scan_chains $chain_limit $chain_strip]
@@ -58,9 +89,6 @@ flow_step "setup repair"
 repair_timing -setup -setup_margin 0
 detailed_placement
 improve_placement
-if {$eco_blockage ne ""} {
-  odb::dbBlockage_destroy $eco_blockage
-}
 check_placement
 
 global_connect
