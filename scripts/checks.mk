@@ -171,3 +171,20 @@ eco-checks:
 	  CHECK_DIR=$(ECO_CHECK_DIR)
 	$(MAKE) --no-print-directory flat-timing FLAT_PART_NETLIST=$(ECO_LAYOUT)/6_final.v \
 	  FLAT_PART_SPEF=$(ECO_LAYOUT)/6_final_@.spef FLAT_DIR=$(ECO_CHECK_DIR)/flat
+
+# Run reports from the sign-off runs' folders
+SIGNOFF_DIR ?= $(BUILD_DIR)/signoff
+RUN_REPORT_DIR ?= $(BUILD_DIR)/reports
+SIGNOFF_RUNS ?= $(foreach level,$(CHECK_LEVELS),$(level)-base $(level)-eco)
+run_revision = $(lastword $(subst -, ,$(1)))
+
+.PHONY: power-breakdown $(addprefix power-breakdown-,$(SIGNOFF_RUNS))
+
+power-breakdown: $(addprefix power-breakdown-,$(SIGNOFF_RUNS))
+
+# Split each run's power by kind, the top's partitions by their own run
+$(addprefix power-breakdown-,$(SIGNOFF_RUNS)): power-breakdown-%:
+	@$(CHECK_PYTHON) scripts/power_breakdown.py $(SIGNOFF_DIR)/$* \
+	  $(if $(filter $(TOP_DESIGN)-%,$*),--block $(PART_DESIGN)=$(SIGNOFF_DIR)/$(PART_DESIGN)-$(call run_revision,$*)) \
+	  --out $(RUN_REPORT_DIR)/power/$*.txt
+
