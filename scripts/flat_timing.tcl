@@ -12,6 +12,7 @@ set part_spef $::env(PART_SPEF)
 set parasitics [flow_setting PARASITICS extracted]
 set clocks [flow_setting CLOCKS propagated]
 set report $::env(REPORT)
+set paths [flow_setting PATHS [file rootname $report]-paths.txt]
 set platform_dir [flow_setting PLATFORM_DIR [flow_setting FLOW_HOME /opt/orfs/flow]/platforms/asap7]
 set cell_vts {R L SL}
 set macro_libs [lmap name {fakeram_256x128 fakeram_256x64 fakeregfile_128x64} {string cat $platform_dir/lib/NLDM/$name.lib}]
@@ -113,6 +114,9 @@ puts $out "Flat timing of csir_top, corner $corner, mode $mode, $parasitics para
 puts $out "Top: $top_netlist, $top_spef"
 puts $out "Partition: $part_netlist, $part_spef"
 close $out
+set out [open $paths w]
+puts $out "Worst paths of csir_top, corner $corner, mode $mode, $parasitics parasitics, $clocks clocks, times in ps"
+close $out
 
 set failed {}
 foreach check $checks {
@@ -152,8 +156,11 @@ foreach check $checks {
   close $out
   report_checks -path_delay $delay -through $boundary -group_path_count 3 -sort_by_slack -format full_clock \
     -digits 1 >> $report
+
+  # Write the five worst of each group for the run reports
+  report_checks -path_delay $delay -group_path_count 5 -sort_by_slack -format full -digits 1 >> $paths
 }
-step "report in $report"
+step "report in $report, worst paths in $paths"
 
 if {[llength $failed]} {
   foreach text $failed {
