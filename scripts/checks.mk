@@ -178,7 +178,8 @@ RUN_REPORT_DIR ?= $(BUILD_DIR)/reports
 SIGNOFF_RUNS ?= $(foreach level,$(CHECK_LEVELS),$(level)-base $(level)-eco)
 run_revision = $(lastword $(subst -, ,$(1)))
 
-.PHONY: power-breakdown $(addprefix power-breakdown-,$(SIGNOFF_RUNS))
+.PHONY: power-breakdown worst-paths worst-paths-flat worst-paths-flat-eco \
+  $(addprefix power-breakdown-,$(SIGNOFF_RUNS)) $(addprefix worst-paths-,$(SIGNOFF_RUNS))
 
 power-breakdown: $(addprefix power-breakdown-,$(SIGNOFF_RUNS))
 
@@ -188,3 +189,17 @@ $(addprefix power-breakdown-,$(SIGNOFF_RUNS)): power-breakdown-%:
 	  $(if $(filter $(TOP_DESIGN)-%,$*),--block $(PART_DESIGN)=$(SIGNOFF_DIR)/$(PART_DESIGN)-$(call run_revision,$*)) \
 	  --out $(RUN_REPORT_DIR)/power/$*.txt
 
+worst-paths: $(addprefix worst-paths-,$(SIGNOFF_RUNS)) worst-paths-flat worst-paths-flat-eco
+
+# List the worst paths of each sign-off run
+$(addprefix worst-paths-,$(SIGNOFF_RUNS)): worst-paths-%:
+	@$(CHECK_PYTHON) scripts/worst_paths.py signoff $(SIGNOFF_DIR)/$* --out $(RUN_REPORT_DIR)/paths/$*.txt
+
+# List the worst paths of flat timing, after make flat-timing and make eco-checks
+worst-paths-flat:
+	@$(CHECK_PYTHON) scripts/worst_paths.py flat $(FLAT_DIR) --runs "$(FLAT_RUNS)" --title flat-base \
+	  --out $(RUN_REPORT_DIR)/paths/flat-base.txt
+
+worst-paths-flat-eco:
+	@$(CHECK_PYTHON) scripts/worst_paths.py flat $(ECO_CHECK_DIR)/flat --runs "$(FLAT_RUNS)" --title flat-eco \
+	  --out $(RUN_REPORT_DIR)/paths/flat-eco.txt
