@@ -110,8 +110,9 @@ def read_macro_mw(level, limits):
 
 
 class Row:
-    def __init__(self, name):
+    def __init__(self, name, counted=True):
         self.name = name
+        self.counted = counted
         self.count = 0
         self.internal = self.switching = self.leakage = self.added = 0.0
 
@@ -127,7 +128,7 @@ class Row:
         self.added += added
 
     def scaled(self, name, factor):
-        row = Row(name)
+        row = Row(name, self.counted)
         row.count = self.count * factor
         row.internal, row.switching = self.internal * factor, self.switching * factor
         row.leakage, row.added = self.leakage * factor, self.added * factor
@@ -156,8 +157,8 @@ def breakdown(run, limits=None, blocks=None):
 
     rows = {}
 
-    def row(name):
-        return rows.setdefault(name, Row(name))
+    def row(name, counted=True):
+        return rows.setdefault(name, Row(name, counted))
 
     clock_cells = {}
     for name, cell, internal, switching, leakage, total in instances:
@@ -183,7 +184,7 @@ def breakdown(run, limits=None, blocks=None):
             if cell not in macro_mw and macro_mw:
                 raise Failure(f"{limits_path} gives no power.macro_mw for {cell}")
             row(f"memories, {kind}").add(internal, switching, leakage)
-            row("memories, power.macro_mw").add(0.0, 0.0, 0.0, float(macro_mw.get(cell, 0.0)))
+            row("memories, power.macro_mw", counted=False).add(0.0, 0.0, 0.0, float(macro_mw.get(cell, 0.0)))
 
     order = ["memories, power.macro_mw"] + [f"memories, {label}" for _, label in MEMORY_KINDS] \
         + [f"{cell} blocks" for cell in blocks] \
@@ -192,6 +193,8 @@ def breakdown(run, limits=None, blocks=None):
     unknown = set(rows) - set(order)
     if unknown:
         raise Failure(f"rows without a place: {sorted(unknown)}")
+    if sum(row.count for row in table if row.counted) != len(instances):
+        raise Failure(f"{len(instances)} instances read, {sum(r.count for r in table if r.counted)} in the rows")
     notes = {"level": level, "condition": condition, "limits": limits_path, "clock_cells": clock_cells}
     return table, figures, notes
 
@@ -235,9 +238,9 @@ def render(run_name, table, figures, notes, checks, block_tables):
     header = ["Kind", "Instances", "Internal", "Switching", "Leakage", "Added", "Total"]
 
     def lines_of(rows):
-        lines = [[row.name, row.count, milliwatts(row.internal), milliwatts(row.switching),
+        lines = [[row.name, row.count if row.counted else "", milliwatts(row.internal), milliwatts(row.switching),
                   milliwatts(row.leakage), milliwatts(row.added, True), milliwatts(row.total)] for row in rows]
-        lines.append(["sum", sum(row.count for row in rows), milliwatts(sum(r.internal for r in rows)),
+        lines.append(["sum", sum(row.count for row in rows if row.counted), milliwatts(sum(r.internal for r in rows)),
                       milliwatts(sum(r.switching for r in rows)), milliwatts(sum(r.leakage for r in rows)),
                       milliwatts(sum(r.added for r in rows), True), milliwatts(sum(r.total for r in rows))])
         return lines
