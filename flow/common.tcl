@@ -613,9 +613,14 @@ proc prune_dangling {net} {
     if {$loads > 0} {
       return
     }
+    # Only buffers, inverters and ties go: a register whose output is
+    # only its chain's, a spare flop, keeps its place
     set next "NULL"
     if {$driver ne ""} {
       set input [$driver findITerm A]
+      if {$input eq "NULL" && ![string match TIE* [[$driver getMaster] getName]]} {
+        return
+      }
       if {$input ne "NULL"} {
         set next [$input getNet]
       }

@@ -24,9 +24,9 @@ PLAN = {
         "chain_limit": 450,
         "enable_fanout": 40,
         "supply_layer": "M6",
-        "eco_cells": 250,
-        "eco_cell_area": 0.2,
-        "eco_fill": 0.7,
+        "spare_groups": 14,
+        "spare_pool_least": 380,
+        "spare_reach_um": 12.0,
     },
     "csir_top": {
         "aspect": 10.0,
@@ -38,6 +38,7 @@ PLAN = {
         "supply_layer": "M9",
         "partitions": 8,
         "channel_um": (10.0, 12.0),
+        "spare_groups": 29,
         "band_um": (17.0, 23.0),
         "end_um": (50.0, 80.0),
         "partition_chains": 14,
@@ -517,26 +518,31 @@ def check_partition(report, plan, settings, design, masters):
         report.check(pins and not wrong, f"{len(pins)} pins {pattern} on the {side} edge over {where}"
                      + (f", {len(wrong)} elsewhere, first {wrong[0]}" if wrong else ""))
 
-    # Measure the headroom at the quantizer
-    quantizer = [(n, b) for n, m, b in cell_boxes(design, masters) if "quantizer" in n]
-    if report.check(bool(quantizer), f"{len(quantizer)} quantizer cells found"):
-        need = plan["eco_cells"] * plan["eco_cell_area"]
-        own = sum((b[2] - b[0]) * (b[3] - b[1]) for _, b in quantizer)
-        cx = sum((b[0] + b[2]) / 2 for _, b in quantizer) / len(quantizer)
-        cy = sum((b[1] + b[3]) / 2 for _, b in quantizer) / len(quantizer)
-        side = math.sqrt((own + need) / plan["eco_fill"])
-        square = (cx - side / 2, cy - side / 2, cx + side / 2, cy + side / 2)
-        free = sum(overlap(square, (r[0], r[1], r[2], r[1] + 0.27)) for r in rows)
-        # Fill cells give way to an ECO, so their sites count as free
-        for name, master, box in cell_boxes(design, masters):
-            if master["class"] != "BLOCK" and not master["name"].startswith(("FILLER", "DECAP")):
-                free -= overlap(square, box)
-        report.check(free >= need, f"{free:.1f} um2 free in a {side:.1f} um square at the quantizer "
-                     f"({cx:.1f}, {cy:.1f}), need {need:.0f} um2 for {plan['eco_cells']} cells")
+    # Find the spare pool beside the quantizer's registers
+    check_spare_groups(report, plan, design)
+    anchors = [((b[0] + b[2]) / 2, (b[1] + b[3]) / 2) for n, m, b in cell_boxes(design, masters)
+               if re.search(r"u_quantizer\.(held_|word)", n)]
+    pool = [((b[0] + b[2]) / 2, (b[1] + b[3]) / 2) for n, m, b in cell_boxes(design, masters)
+            if n.startswith("spare_pool") and "_tie_" not in n]
+    if report.check(anchors and pool, f"{len(anchors)} quantizer registers and {len(pool)} pool spares found"):
+        reach = max(min(math.hypot(x - ax, y - ay) for ax, ay in anchors) for x, y in pool)
+        report.check(len(pool) >= plan["spare_pool_least"],
+                     f"{len(pool)} pool spares, plan at least {plan['spare_pool_least']}")
+        report.check(reach <= plan["spare_reach_um"],
+                     f"every pool spare within {reach:.1f} um of a quantizer register, "
+                     f"plan {plan['spare_reach_um']:.0f}")
+
+
+def check_spare_groups(report, plan, design):
+    groups = {re.match(r"spare_(g\d+)_", n).group(1) for n in design["components"]
+              if re.match(r"spare_g\d+_", n)}
+    report.check(len(groups) == plan["spare_groups"],
+                 f"{len(groups)} spare groups, plan {plan['spare_groups']}")
 
 
 def check_top(report, plan, design, masters, netlist):
     check_shape(report, plan, design)
+    check_spare_groups(report, plan, design)
     die = design["die"]
 
     parts = sorted((n for n, c in design["components"].items() if c["master"] == PARTITION),

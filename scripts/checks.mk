@@ -158,6 +158,20 @@ $(addprefix clock-report-,$(CHECK_LEVELS)): clock-report-%:
 	if [ $$failed -ne 0 ]; then echo "clock-report $*: FAIL"; exit 1; fi; \
 	echo "clock-report $*: pass, report in $(BUILD_DIR)/$*/reports/clock.txt"
 
+# Count each level's spare cells by kind
+.PHONY: spare-use $(addprefix spare-use-,$(CHECK_LEVELS)) spare-use-eco
+spare-use: $(addprefix spare-use-,$(CHECK_LEVELS))
+
+$(addprefix spare-use-,$(CHECK_LEVELS)): spare-use-%:
+	@mkdir -p $(CHECK_DIR)/$*
+	$(CHECK_PYTHON) scripts/spare_use.py --def $(BUILD_DIR)/$*/6_final.def --out $(CHECK_DIR)/$*/spare_use.txt
+
+# The pool must hold 1.5 times each kind that the ECO took from it
+spare-use-eco:
+	@mkdir -p $(ECO_CHECK_DIR)
+	$(CHECK_PYTHON) scripts/spare_use.py --def $(BUILD_DIR)/$(PART_DESIGN)/6_final.def \
+	  --assignment $(ECO_LAYOUT)/spare_assignment.txt --out $(ECO_CHECK_DIR)/spare_use.txt
+
 # The own checks of the ECO revision: the chains of its partition on the
 # final netlist, the four-state reset check on the patched RTL, and flat
 # timing of the base top with the ECO partition
@@ -171,6 +185,7 @@ eco-checks:
 	  CHECK_DIR=$(ECO_CHECK_DIR)
 	$(MAKE) --no-print-directory flat-timing FLAT_PART_NETLIST=$(ECO_LAYOUT)/6_final.v \
 	  FLAT_PART_SPEF=$(ECO_LAYOUT)/6_final_@.spef FLAT_DIR=$(ECO_CHECK_DIR)/flat
+	$(MAKE) --no-print-directory spare-use-eco
 
 # Run reports from the sign-off runs' folders
 SIGNOFF_DIR ?= $(BUILD_DIR)/signoff

@@ -25,6 +25,36 @@ set density [flow_setting PLACE_DENSITY 0.6]
 flow_step "global placement at density $density"
 global_placement -timing_driven -density $density
 
+# Add the spare groups over both ends and in both bands
+set core [[block] getCoreArea]
+set core_box [lmap value [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]] {expr {$value / double($dbu)}}]
+lassign $core_box core_left core_bottom core_right core_top
+set parts [lsort -command compare_by_index [instances_of_master $partition]]
+set first_box [[lindex $parts 0] getBBox]
+set last_box [[lindex $parts end] getBBox]
+set west_box [list $core_left $core_bottom [expr {[$first_box xMin] / double($dbu) - 2 * $spare_group_side}] $core_top]
+set east_box [list [expr {[$last_box xMax] / double($dbu) + 2 * $spare_group_side}] $core_bottom $core_right $core_top]
+set points [concat [points_on_rows $west_box {*}$spare_west_grid] [points_on_rows $east_box {*}$spare_east_grid]]
+foreach part $parts {
+  set box [$part getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+  lappend points [list $x [expr {([$box yMax] / double($dbu) + $core_top) / 2}]]
+  lappend points [list $x [expr {($core_bottom + [$box yMin] / double($dbu)) / 2}]]
+}
+set index 0
+set half [expr {$spare_group_side / 2}]
+foreach point $points {
+  lassign $point x y
+  add_spare_group [format g%02d $index] $spare_group_kinds \
+    [list [expr {$x - $half}] [expr {$y - $half}] [expr {$x + $half}] [expr {$y + $half}]] $spare_fill $spare_cluster
+  incr index
+}
+
+# Place the logic again around the spares, which then legalize with the rest
+hold_spares FIRM
+global_placement -incremental -timing_driven -density $density
+hold_spares PLACED
+
 # Stitch the top's own flops by clock leaf, as the partitions' chains are
 # wired to their ports in the netlist
 set chain_lengths [stitch_top_chains $scan_first $scan_chains $chain_limit $chain_strip $lockup_latch]

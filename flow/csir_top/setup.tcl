@@ -40,6 +40,16 @@ set east_units {u_reducer.* u_east_reset_sync.*}
 set readout_units {u_readout.*}
 set readout_port_units {u_readout.precoder_t* u_readout.request_tready*}
 
+# Spare cells for later metal-only changes: mixed groups on a grid over each
+# end and one above and one below each partition in the bands
+set spare_group_kinds {INVx1 2 BUFx2 1 NAND2x1 1 NOR2x1 1 AND2x2 1 OR2x2 1 XOR2x1 1 XNOR2x1 1
+                       AOI21x1 1 OAI21x1 1 AOI22x1 1 OAI22x1 1 SDFHx1 1}
+set spare_west_grid {3 3}
+set spare_east_grid {2 2}
+set spare_group_side 4.0
+set spare_fill 0.35
+set spare_cluster 16
+
 # Put the top's own flops on scan_in[133:112]
 set scan_first 112
 set scan_chains 22
