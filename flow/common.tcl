@@ -767,10 +767,32 @@ proc lay_in_rows {cells box fill} {
 }
 set spare_taken [dict create]
 
-# The clock net of the register nearest a point, spare flops left out
+# Tell whether a clock net reaches its port through buffers and inverters
+# alone, with no clock gate on the way
+proc free_running {net} {
+  for {set depth 0} {$depth < 32} {incr depth} {
+    if {[llength [$net getBTerms]]} {
+      return 1
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return 0
+    }
+    set input [[$driver getInst] findITerm A]
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+      return 0
+    }
+    set net [$input getNet]
+  }
+  return 0
+}
+
+# The clock net of the register nearest a point whose clock runs free,
+# spare flops left out
 proc nearest_clock_net {x y} {
   set best ""
   set distance 1e18
+  set free [dict create]
   foreach inst [[block] getInsts] {
     set master [$inst getMaster]
     if {![$master isSequential] || [string match spare_* [$inst getName]]} {
@@ -780,15 +802,22 @@ proc nearest_clock_net {x y} {
     if {$clock eq "NULL" || [$clock getNet] eq "NULL"} {
       continue
     }
+    set net [$clock getNet]
+    if {![dict exists $free $net]} {
+      dict set free $net [free_running $net]
+    }
+    if {![dict get $free $net]} {
+      continue
+    }
     lassign [instance_center $inst] cx cy
     set d [expr {abs($cx - $x) + abs($cy - $y)}]
     if {$d < $distance} {
       set distance $d
-      set best [$clock getNet]
+      set best $net
     }
   }
   if {$best eq ""} {
-    error "no register with a clock near $x $y"
+    error "no register with a free-running clock near $x $y"
   }
   return $best
 }
@@ -796,16 +825,16 @@ proc nearest_clock_net {x y} {
 # Add a group of spare cells named spare_NAME_KIND_N, with their inputs on
 # tie cells (one for each cluster of cells), outputs open, and lay them into
 # the rows of a box. Gates and ties keep dont_touch. Flops stay free for the
-# tree builder: they take the scan enable and the given clock net, or the
-# nearest register's, and join the chains when these are stitched.
-proc add_spare_group {name kinds box fill cluster {clock_net ""}} {
+# tree builder: they take the scan enable and the clock of the nearest
+# register whose clock runs free, and join the chains when these are
+# stitched. A spare flop behind a clock gate would hold its own state, which
+# no equivalence proof can decide, since no register of the RTL matches it.
+proc add_spare_group {name kinds box fill cluster} {
   set block [block]
   set db [ord::get_db]
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
   lassign $box x0 y0 x1 y1
-  if {$clock_net eq ""} {
-    set clock_net [nearest_clock_net [expr {round(($x0 + $x1) / 2 * $dbu)}] [expr {round(($y0 + $y1) / 2 * $dbu)}]]
-  }
+  set clock_net [nearest_clock_net [expr {round(($x0 + $x1) / 2 * $dbu)}] [expr {round(($y0 + $y1) / 2 * $dbu)}]]
   set enable [[$block findBTerm scan_en] getNet]
   set tie_master [$db findMaster TIELOx1_ASAP7_75t_R]
 
@@ -939,6 +968,17 @@ proc centre_of {insts} {
     error "no cells to find the centre of"
   }
   return [list [expr {$sx / $count / $dbu}] [expr {$sy / $count / $dbu}]]
+}
+
+# Find a cell by its netlist name, whose brackets the database may hold escaped
+proc instance_by_name {name} {
+  foreach candidate [list $name [string map [list "\[" "\\\[" "\]" "\\\]"] $name]] {
+    set inst [[block] findInst $candidate]
+    if {$inst ne "NULL"} {
+      return $inst
+    }
+  }
+  error "no cell $name"
 }
 
 # Find a cell by its netlist name, whose brackets the database may hold escaped

@@ -24,7 +24,7 @@ PLAN = {
         "chain_limit": 450,
         "enable_fanout": 40,
         "supply_layer": "M6",
-        "spare_groups": 14,
+        "spare_groups": 11,
         "spare_pool_least": 380,
         "spare_reach_um": 12.0,
     },

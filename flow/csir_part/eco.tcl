@@ -118,14 +118,14 @@ proc distance {a b} {
   return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
 }
 
-# Take a spare flop for each new register, on the clock gate of its bit-3
-# neighbour, nearest that neighbour
+# Take the pool's spare flop nearest each new register's bit-3 neighbour.
+# Spare flops run on a free clock, so a register whose neighbour sits behind
+# a clock gate gets a hold multiplexer on the gate's enable.
 set flop_of [dict create]
-set flop_kind [dict create]
+set gate_of [dict create]
 foreach flop $eco_flops {
   lassign $flop name master
   set neighbour [instance_by_name [string map {{][2]$} {][3]$}} $name]]
-  set gate [clock_gate_of $neighbour]
   if {![regexp {^DFFHQNx([0-9]+)_ASAP7_75t_(.+)$} $master -> size vt]} {
     error "no scan twin for $master of $name"
   }
@@ -135,9 +135,6 @@ foreach flop $eco_flops {
       continue
     }
     foreach spare [dict get $free $kind] {
-      if {[clock_gate_of $spare] ne $gate} {
-        continue
-      }
       set d [distance [centre $spare] [centre $neighbour]]
       if {$best eq "" || $d < $best_distance} {
         set best $spare
@@ -146,14 +143,61 @@ foreach flop $eco_flops {
     }
   }
   if {$best eq ""} {
-    error "no unused spare flop on clock gate $gate for $name"
+    error "no unused spare flop for $name"
   }
   set kind [[$best getMaster] getName]
   dict set free $kind [lsearch -all -inline -not -exact [dict get $free $kind] $best]
   dict set flop_of $name $best
-  flow_step [format "%s takes %s on %s, %.1f um from its neighbour" $name [$best getName] $gate \
-    [expr {$best_distance / double($dbu)}]]
+  set gate [clock_gate_of $neighbour]
+  if {$gate ne "" && [clock_gate_of $best] ne $gate} {
+    dict set gate_of $name $gate
+  }
+  flow_step [format "%s takes %s, %.1f um from its neighbour, clock gate %s" $name [$best getName] \
+    [expr {$best_distance / double($dbu)}] [expr {$gate eq "" ? "none" : $gate}]]
 }
+
+# Take the hold multiplexers' cells nearest their flops, ahead of the cones:
+# for each flop an inverter for its true output and an AO22, and for each
+# clock gate one inverter of its enable
+proc take_nearest {kind place} {
+  global free
+  set best ""
+  foreach spare [dict get $free $kind] {
+    set d [distance [centre $spare] $place]
+    if {$best eq "" || $d < $best_distance} {
+      set best $spare
+      set best_distance $d
+    }
+  }
+  if {$best eq ""} {
+    error "no unused spare of $kind left for a hold multiplexer"
+  }
+  dict set free $kind [lsearch -all -inline -not -exact [dict get $free $kind] $best]
+  return $best
+}
+set mux_of [dict create]
+set flops_of_gate [dict create]
+set enable_inverter_of [dict create]
+foreach name [dict keys $gate_of] {
+  set gate [dict get $gate_of $name]
+  set place [centre [dict get $flop_of $name]]
+  dict set mux_of $name [list [take_nearest INVx1_ASAP7_75t_R $place] [take_nearest AO22x1_ASAP7_75t_R $place]]
+  dict lappend flops_of_gate $gate $name
+}
+if {[dict size $gate_of]} {
+  foreach gate [dict keys $flops_of_gate] {
+    set sx 0
+    set sy 0
+    foreach name [dict get $flops_of_gate $gate] {
+      lassign [centre [dict get $flop_of $name]] x y
+      incr sx $x
+      incr sy $y
+    }
+    set count [llength [dict get $flops_of_gate $gate]]
+    dict set enable_inverter_of $gate [take_nearest INVx1_ASAP7_75t_R [list [expr {$sx / $count}] [expr {$sy / $count}]]]
+  }
+}
+flow_step "[dict size $mux_of] hold multiplexers on [dict size $enable_inverter_of] clock gates"
 
 # Take a spare gate for each new cell. Cells go in order of their distance
 # from placed pins, each to the unused spare of its kind nearest the middle
@@ -261,6 +305,116 @@ set master_of [dict create]
 foreach cell $eco_cells {
   dict set master_of [lindex $cell 0] [lindex $cell 1]
 }
+
+# Keep each cell in the part of the pool nearest the registers that it
+# feeds, so that a cone crosses between parts at most once. A cell that
+# feeds a new held register stays by it, since the held values' input
+# paths carry the least slack.
+set driver_of [dict create]
+foreach source [dict keys $pins_of] {
+  foreach {pin reference} [dict get $pins_of $source] {
+    if {$pin in {Y CON SN} && [lindex $reference 0] eq "new"} {
+      dict set driver_of [lindex $reference 1] $source
+    }
+  }
+}
+set sinks_of [dict create]
+foreach endpoint $eco_endpoints {
+  lassign $endpoint name pin reference
+  if {[lindex $reference 0] ne "new"} {
+    continue
+  }
+  set held [dict exists $flop_of $name]
+  set place [centre [expr {$held ? [dict get $flop_of $name] : [instance_by_name $name]}]]
+  set todo [list [lindex $reference 1]]
+  set seen [dict create]
+  while {[llength $todo]} {
+    set todo [lassign $todo net]
+    if {![dict exists $driver_of $net] || [dict exists $seen [dict get $driver_of $net]]} {
+      continue
+    }
+    set source [dict get $driver_of $net]
+    dict set seen $source 1
+    dict lappend sinks_of $source [list $held $place]
+    foreach {pin input} [dict get $pins_of $source] {
+      if {$pin ni {Y CON SN} && [lindex $input 0] eq "new"} {
+        lappend todo [lindex $input 1]
+      }
+    }
+  }
+}
+set part_places [dict create]
+foreach kind [dict keys $free] {
+  foreach spare [dict get $free $kind] {
+    regexp {^(spare_pool[0-9]*)_} [$spare getName] -> prefix
+    dict lappend part_places $prefix [centre $spare]
+  }
+}
+set part_centres [dict create]
+dict for {prefix places} $part_places {
+  set sx 0
+  set sy 0
+  foreach place $places {
+    incr sx [lindex $place 0]
+    incr sy [lindex $place 1]
+  }
+  dict set part_centres $prefix [list [expr {$sx / [llength $places]}] [expr {$sy / [llength $places]}]]
+}
+set part_of [dict create]
+foreach source [dict keys $sinks_of] {
+  set sinks [dict get $sinks_of $source]
+  set held_sinks [lsearch -all -inline -index 0 $sinks 1]
+  if {[llength $held_sinks]} {
+    set sinks $held_sinks
+  }
+  set sx 0
+  set sy 0
+  foreach sink $sinks {
+    incr sx [lindex $sink 1 0]
+    incr sy [lindex $sink 1 1]
+  }
+  set count [llength $sinks]
+  set anchor [list [expr {$sx / $count}] [expr {$sy / $count}]]
+  set best ""
+  dict for {prefix place} $part_centres {
+    set d [distance $place $anchor]
+    if {$best eq "" || $d < $best_distance} {
+      set best $prefix
+      set best_distance $d
+    }
+  }
+  dict set part_of $source $best
+}
+foreach prefix [dict keys $part_centres] {
+  set count 0
+  dict for {source part} $part_of {
+    if {$part eq $prefix} {
+      incr count
+    }
+  }
+  flow_step "$count cells to $prefix"
+}
+
+# Spares that a cell may take: those of its part, while any is left
+proc candidates {source} {
+  global free master_of part_of
+  set all [dict get $free [dict get $master_of $source]]
+  if {![dict exists $part_of $source]} {
+    return $all
+  }
+  set own {}
+  foreach spare $all {
+    if {[string match "[dict get $part_of $source]_*" [$spare getName]]} {
+      lappend own $spare
+    }
+  }
+  return [expr {[llength $own] ? $own : $all}]
+}
+
+proc allowed {source spare} {
+  global part_of
+  return [expr {![dict exists $part_of $source] || [string match "[dict get $part_of $source]_*" [$spare getName]]}]
+}
 while {[llength $waiting]} {
   set next {}
   set progress 0
@@ -272,7 +426,7 @@ while {[llength $waiting]} {
     }
     set kind [dict get $master_of $source]
     set best ""
-    foreach spare [dict get $free $kind] {
+    foreach spare [candidates $source] {
       set d [distance [centre $spare] $middle]
       if {$best eq "" || $d < $best_distance} {
         set best $spare
@@ -299,6 +453,9 @@ for {set pass 0} {$pass < 6} {incr pass} {
     set here [dict get $cell_of $source]
     set cost [cell_cost $source [centre $here]]
     foreach spare [dict get $free $kind] {
+      if {![allowed $source $spare]} {
+        continue
+      }
       set trial [cell_cost $source [centre $spare]]
       if {$trial < $cost} {
         dict set free $kind [concat [lsearch -all -inline -not -exact [dict get $free $kind] $spare] [list $here]]
@@ -319,6 +476,9 @@ for {set pass 0} {$pass < 6} {incr pass} {
       for {set j [expr {$i + 1}]} {$j < [llength $sources]} {incr j} {
         set a [lindex $sources $i]
         set b [lindex $sources $j]
+        if {![allowed $a [dict get $cell_of $b]] || ![allowed $b [dict get $cell_of $a]]} {
+          continue
+        }
         set place_a [centre [dict get $cell_of $a]]
         set place_b [centre [dict get $cell_of $b]]
         set before [expr {[cell_cost $a $place_a] + [cell_cost $b $place_b]}]
@@ -415,11 +575,55 @@ foreach source [dict keys $cell_of] {
   }
 }
 
+# Wire the hold multiplexers: D = enable ? new value : Q
+proc spare_net {inst pin label} {
+  set iterm [$inst findITerm $pin]
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create [block] "eco_${label}"]
+    $iterm connect $net
+  }
+  touch $net
+  return $net
+}
+set enable_n [dict create]
+foreach gate [dict keys $enable_inverter_of] {
+  set inverter [dict get $enable_inverter_of $gate]
+  release_spare $inverter
+  set enable [[[instance_by_name $gate] findITerm ENA] getNet]
+  [$inverter findITerm A] connect $enable
+  touch $enable
+  dict set enable_n $gate [spare_net $inverter Y "enable_n_[dict size $enable_n]"]
+}
+set mux_input [dict create]
+set index 0
+foreach name [dict keys $mux_of] {
+  lassign [dict get $mux_of $name] inverter mux
+  set gate [dict get $gate_of $name]
+  set spare [dict get $flop_of $name]
+  release_spare $inverter
+  release_spare $mux
+  [$inverter findITerm A] connect [dict get $flop_nets $name]
+  set true_output [spare_net $inverter Y "held_q_$index"]
+  set enable [[[instance_by_name $gate] findITerm ENA] getNet]
+  [$mux findITerm A1] connect $enable
+  [$mux findITerm B1] connect [dict get $enable_n $gate]
+  [$mux findITerm B2] connect $true_output
+  dict set mux_input $name [$mux findITerm A2]
+  set output [spare_net $mux Y "held_d_$index"]
+  set d [$spare findITerm D]
+  release_spare $spare
+  $d connect $output
+  incr index
+}
+
 # Move each D pin to its new cone. A base register's old cone stays in
 # place, unloaded, since the change keeps every cell.
 foreach endpoint $eco_endpoints {
   lassign $endpoint name pin reference
-  if {[dict exists $flop_of $name]} {
+  if {[dict exists $mux_input $name]} {
+    set iterm [dict get $mux_input $name]
+  } elseif {[dict exists $flop_of $name]} {
     set spare [dict get $flop_of $name]
     release_spare $spare
     set iterm [$spare findITerm $pin]
@@ -442,7 +646,7 @@ foreach spare [dict values $flop_of] {
     }
   }
 }
-flow_step "rewired [dict size $cell_of] spare gates, [dict size $flop_of] spare flops"
+flow_step "rewired [dict size $cell_of] spare gates for the cones, [expr {2 * [dict size $mux_of] + [dict size $enable_inverter_of]}] for hold multiplexers, [dict size $flop_of] spare flops"
 
 # Follow a scan chain from a net to the next scan input or scan_out port,
 # through buffers, and give the pins on the way
@@ -520,8 +724,17 @@ foreach name [lsort [dict keys $flop_of]] {
   puts $out [format "register %s %s %s %.3f %.3f chain %d position %d of %d" $name [$spare getName] \
     [[$spare getMaster] getName] [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] $chain $position $length]
 }
-foreach source [lsort [dict keys $cell_of]] {
-  set spare [dict get $cell_of $source]
+set gates $cell_of
+foreach name [dict keys $mux_of] {
+  lassign [dict get $mux_of $name] inverter mux
+  dict set gates "hold_q:$name" $inverter
+  dict set gates "hold_mux:$name" $mux
+}
+foreach gate [dict keys $enable_inverter_of] {
+  dict set gates "hold_enable_n:$gate" [dict get $enable_inverter_of $gate]
+}
+foreach source [lsort [dict keys $gates]] {
+  set spare [dict get $gates $source]
   lassign [$spare getLocation] x y
   puts $out [format "gate %s %s %s %.3f %.3f" $source [$spare getName] [[$spare getMaster] getName] \
     [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]

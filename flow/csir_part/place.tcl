@@ -13,23 +13,22 @@ set density [flow_setting PLACE_DENSITY 0.62]
 flow_step "global placement at density $density"
 global_placement -timing_driven -density $density
 
-# Add the spare pool among the quantizer's registers, with its flops on the
-# held values' clock net. Where the registers lie in groups apart, each group
-# gets its share of the pool, and at least a few of each kind.
+# Add the spare pool among the quantizer's registers. Where the registers lie
+# in groups apart, each group gets its share of the pool, and at least a few
+# of each kind.
 set anchors {}
 foreach pattern $pool_anchor {
   lappend anchors {*}[instances_named $pattern]
 }
-set pool_clock [[[instance_by_name $pool_clock_register] findITerm CLK] getNet]
 set parts [split_along_x $anchors $pool_gap]
 set index 0
 foreach part $parts {
   set share [expr {double([llength $part]) / [llength $anchors]}]
-  set kinds [scale_kinds $spare_pool_kinds $share 4]
+  set kinds [scale_kinds $spare_pool_kinds $share 5]
   lassign [centre_of $part] pool_x pool_y
   set pool_side [expr {sqrt([spare_area $kinds] / $spare_fill)}]
   add_spare_group pool$index $kinds [list [expr {$pool_x - $pool_side / 2}] [expr {$pool_y - $pool_side / 2}] \
-    [expr {$pool_x + $pool_side / 2}] [expr {$pool_y + $pool_side / 2}]] $spare_fill $spare_cluster $pool_clock
+    [expr {$pool_x + $pool_side / 2}] [expr {$pool_y + $pool_side / 2}]] $spare_fill $spare_cluster
   incr index
 }
 
