@@ -73,5 +73,9 @@ missing = sorted(layout.cell(index).name for index in top.called_cells()
 if missing:
     sys.exit(f"{len(missing)} cells have no layout, first {missing[0]}")
 
-layout.write(out_file)
+# Write without time stamps, which would change the bytes of every run
+save = pya.SaveLayoutOptions()
+save.format = "GDS2"
+save.gds2_write_timestamps = False
+layout.write(out_file, save)
 step(f"wrote {out_file}: {len(list(top.each_inst()))} instances in {design}")

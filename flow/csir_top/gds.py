@@ -64,6 +64,10 @@ for name in missing:
 if missing:
     sys.exit(f"{len(missing)} cells have no layout")
 
-layout.write(out_path)
+# Leave the time stamps out, so that equal inputs give equal bytes
+save = pya.SaveLayoutOptions()
+save.format = "GDS2"
+save.gds2_write_timestamps = False
+layout.write(out_path, save)
 report(f"wrote {out_path}: {top.child_instances()} instances in {design}, "
        f"{len(empty)} memory cells without layout")
