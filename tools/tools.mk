@@ -127,14 +127,44 @@ $(ECO_EQUIV)/passed: $(ECO_PART)/stamps/equiv_final
 	cd $$(realpath $(ECO_EQUIV)) && $(EQUIV) --config job.yaml 2>&1 | tee eqcheck.log
 	touch $@
 
-# Keep the verdict's lines with the command that gave them
-tools/eco_equivalence.txt: $(ECO_EQUIV)/passed
+# Keep the verdict's lines with the command that gave them. The build's
+# summary is what the hand-off reads. The committed copy in tools/ changes
+# only through make eco-equivalence-record, so that a build leaves the
+# checkout clean.
+ECO_EQUIVALENCE := $(ECO_PART)/eco_equivalence.txt
+ECO_EQUIVALENCE_RECORD := tools/eco_equivalence.txt
+
+$(ECO_EQUIVALENCE): $(ECO_EQUIV)/passed
 	{ echo "Equivalence of $(ECO_PART)/6_final.v with the patched RTL"; \
 	  echo "command: make eco-equivalence (eqcheck --config job.yaml in $(ECO_EQUIV))"; \
 	  echo "netlist sha256: $$(sha256sum $(ECO_PART)/6_final.v | cut -d' ' -f1)"; \
 	  echo; grep -E 'generated-by|outputs|difference|Verdict' $(ECO_EQUIV)/eqcheck.log; } > $@
 	cat $@
 
+# Refresh the committed record from the build's summary. The verdict is the
+# summary without the log's time stamps, so a new run of the same proof
+# reads as unchanged.
+define equivalence_verdict
+sed -e 's/^\[[0-9][-0-9]* [0-9][:.0-9]*\] //' $(1)
+endef
+
+.PHONY: eco-equivalence-record
+eco-equivalence-record: $(ECO_EQUIVALENCE)
+	@grep -q '^netlist sha256: [0-9a-f]\{64\}$$' $< && grep -q '\] Verdict: ' $< \
+	  || { echo "$<: no netlist checksum or verdict line, record left as it was"; exit 1; }
+	@if [ ! -f $(ECO_EQUIVALENCE_RECORD) ]; then \
+	  echo "$(ECO_EQUIVALENCE_RECORD): new record"; \
+	elif cmp -s $< $(ECO_EQUIVALENCE_RECORD); then \
+	  echo "$(ECO_EQUIVALENCE_RECORD): unchanged"; \
+	elif diff <($(call equivalence_verdict,$(ECO_EQUIVALENCE_RECORD))) <($(call equivalence_verdict,$<)) > /dev/null; then \
+	  echo "$(ECO_EQUIVALENCE_RECORD): verdict unchanged, new time stamps"; \
+	else \
+	  echo "$(ECO_EQUIVALENCE_RECORD): VERDICT CHANGED, recorded (<) and new (>):"; \
+	  diff <($(call equivalence_verdict,$(ECO_EQUIVALENCE_RECORD))) <($(call equivalence_verdict,$<)) || true; \
+	fi
+	cp $< $(ECO_EQUIVALENCE_RECORD)
+	@sed -n -e 's/^netlist sha256: /netlist /p' -e 's/.*\] Verdict: \([^(]*(exit [0-9]*)\).*/verdict \1/p' $(ECO_EQUIVALENCE_RECORD)
+
 .PHONY: eco-synth eco-equivalence
 eco-synth: $(ECO_PART)/1_synth.v
-eco-equivalence: tools/eco_equivalence.txt
+eco-equivalence: $(ECO_EQUIVALENCE)
