@@ -352,7 +352,8 @@ ECO netlist that was handed off.
      - ``csir_top_func.sdc``, ``csir_top_shift.sdc``
 
 The ECO folder also holds the RTL patch of the quantizer, the ECO's cell
-script and the record of its equivalence proof. Its top netlist and SPEF are
+script and the summary of its equivalence proof, as the build wrote it
+(``build/eco/csir_part/eco_equivalence.txt``). Its top netlist and SPEF are
 the base top's, since the top is frozen. The layouts come from these
 targets, which ``make handoff`` never runs.
 

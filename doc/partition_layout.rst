@@ -409,7 +409,10 @@ never build or write them, so you must build the base partition first.
      - ``csir_part/eco_count.txt``
    * - ``make eco-equivalence``
      - proves the ECO netlist equal to the patched RTL
-     - ``csir_part/equiv_final/``, ``tools/eco_equivalence.txt``
+     - ``csir_part/equiv_final/``, ``csir_part/eco_equivalence.txt``
+   * - ``make eco-equivalence-record``
+     - copies the summary of the proof into the checkout and tells whether the verdict changed
+     - ``tools/eco_equivalence.txt`` in the checkout
 
 Synthesis keeps bits 2 of the held values, which the base dropped as
 unloaded, so the ECO adds eight registers (``held_i[0..3][2]`` and

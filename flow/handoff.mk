@@ -82,8 +82,6 @@ top_items = \
   $(foreach mode,$(HANDOFF_MODES),\
     $(1)|$(TOP_DESIGN)|sdc|constraints/$(TOP_DESIGN)/$(mode).sdc|$(TOP_DESIGN)_$(mode).sdc|-)
 
-ECO_EQUIVALENCE := tools/eco_equivalence.txt
-
 HANDOFF_ITEMS := \
   $(call part_items,base,$(PART_BUILD),$(PART_STAMPS)) \
   $(call top_items,base,$(TOP_BUILD),$(TOP_BUILD)/6_final.gds,$(TOP_STAMPS)/gds) \
@@ -91,7 +89,7 @@ HANDOFF_ITEMS := \
   $(call top_items,eco,$(ECO_TOP),$(ECO_TOP)/6_final.gds,$(ECO_STAMPS)/top_gds) \
   eco|$(PART_DESIGN)|eco_patch|$(ECO_PATCH)|$(notdir $(ECO_PATCH))|- \
   eco|$(PART_DESIGN)|eco_script|$(ECO_LAYOUT)/eco_cones.tcl|eco_cones.tcl|$(ECO_STAMPS)/cones \
-  eco|$(PART_DESIGN)|equivalence|$(ECO_EQUIVALENCE)|equivalence.txt|-
+  eco|$(PART_DESIGN)|equivalence|$(ECO_EQUIVALENCE)|equivalence.txt|$(ECO_LAYOUT)/stamps/equiv_final
 
 # Tell whether the stage that wrote a file would run again: its stamp no
 # longer matches the inputs, or the file is older than the stamp
