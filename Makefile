@@ -32,6 +32,13 @@ define update_stamp
 @if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$@: inputs changed"; fi
 endef
 
+# Beside its stamp, a stage records the hashes of the files it wrote under
+# the stamp's own hash, so that the hand-off can tell a current file by
+# content alone: $(call record_outputs,STAMP,FILES)
+define record_outputs
+@bash scripts/stage_record.sh write $(1) $(2)
+endef
+
 .PHONY: FORCE help synth-part synth-top equiv-part equiv-part-placed cases bench bench-verilator bench-simulator lint
 FORCE:
 

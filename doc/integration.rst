@@ -321,10 +321,18 @@ Hand-off files
 ``build/handoff/MANIFEST.txt`` with its revision, level, size, sha256
 checksum and the file it was copied from. It writes the top's views itself
 (``make top-views`` and ``make top-eco-views``) and reads everything else as
-the layout left it. It fails when any file is missing or empty. The manifest
-marks a file stale where the stage that wrote it would run again, because an
-input has changed since, and notes whether the equivalence record names the
-ECO netlist that was handed off.
+the layout left it. It fails when any file is missing or empty.
+
+The manifest gives each file's stage as current or stale, by content alone.
+Every stage keeps a stamp with the checksums of its inputs, and when it has
+run it records beside the stamp (``STAMP.record``) the checksum of the stamp
+and of each file it wrote. A file is current when the inputs still match its
+stage's stamp, the record belongs to that stamp, and the file's checksum is
+the recorded one. A changed input, a stage that has not run since its stamp
+changed, and a file edited after its stage wrote it are each listed as a
+warning at the end of the manifest. A clean build gives none. The manifest
+also warns when the equivalence summary names another ECO netlist than the
+one handed off.
 
 .. list-table::
    :header-rows: 1

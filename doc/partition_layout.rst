@@ -37,8 +37,10 @@ target and runs again only when the content of one of its inputs changes.
      - ``csir_part.lef``, ``csir_part_ss.lib``, ``csir_part_tt.lib``, ``csir_part_ff.lib``, with the netlist and SPEF above
 
 Every stage runs with 8 threads. The views come from the furthest stage that
-has been built. Before the partition is routed you can give the top early
-views with ``make part-views PART_VIEW_STAGE=3_place``.
+has been built, or from the final stage when the same make run builds it
+(``make part-final part-views`` or ``make part-gds part-views``). Before the
+partition is routed you can give the top early views with ``make part-views
+PART_VIEW_STAGE=3_place``.
 
 Floorplan
 ---------

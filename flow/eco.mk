@@ -128,6 +128,7 @@ $(ECO_LAYOUT)/eco_cones.tcl: $(ECO_STAMPS)/cones
 	$(PYTHON) scripts/eco_cones.py --base $(ECO_BASE).v --new $(ECO_LAYOUT)/1_synth.v \
 	  $(addprefix --lib ,$(SYNTH_LIBS) $(MACRO_LIBS)) --endpoint 'u_quantizer\.word\[' \
 	  $(foreach pattern,$(ECO_DONT_USE),--dont-use '$(pattern)') --out $@ 2>&1 | tee $(ECO_LAYOUT)/eco_cones.log
+	$(call record_outputs,$<,$@)
 
 # Take the cones into the routed database, route them and write the final views
 $(ECO_STAMPS)/final: private STAMP_SETTINGS =
@@ -145,6 +146,7 @@ endef
 
 $(ECO_FINAL) &: $(ECO_STAMPS)/final
 	$(call eco_stage,eco,6_eco,BASE_ODB=$(ECO_BASE).odb ECO_CONES=$(ECO_LAYOUT)/eco_cones.tcl)
+	$(call record_outputs,$<,$(ECO_FINAL))
 
 # Merge the cells' layout into the ECO partition
 $(ECO_STAMPS)/gds: private STAMP_SETTINGS =
@@ -155,6 +157,7 @@ $(ECO_STAMPS)/gds: $(ECO_LAYOUT)/6_final.def $(PART_FLOW)/gds.py $(wildcard $(PL
 $(ECO_LAYOUT)/6_final.gds: $(ECO_STAMPS)/gds
 	$(KLAYOUT) -zz -r $(PART_FLOW)/gds.py -rd def=$(ECO_LAYOUT)/6_final.def -rd out=$@ \
 	  -rd platform=$(PLATFORM_DIR) -rd design=$(PART_DESIGN) 2>&1 | tee $(ECO_LAYOUT)/6_final_gds.log
+	$(call record_outputs,$<,$@)
 
 # Write each corner's view in a session of its own, the LEF with the slow one
 $(ECO_STAMPS)/views: private STAMP_SETTINGS = 6_final
@@ -166,6 +169,7 @@ $(ECO_LAYOUT)/$(PART_DESIGN).lef: $(ECO_LAYOUT)/$(PART_DESIGN)_ss.lib
 
 $(ECO_LAYOUT)/$(PART_DESIGN)_%.lib: $(ECO_STAMPS)/views
 	$(call eco_stage,views,views_$*,CORNER=$* VIEW_STAGE=6_final)
+	$(call record_outputs,$<,$@ $(if $(filter ss,$*),$(ECO_LAYOUT)/$(PART_DESIGN).lef))
 
 # Count the cells that the ECO added, removed and moved
 $(ECO_LAYOUT)/eco_count.txt: $(ECO_LAYOUT)/6_final.def scripts/eco_count.py
@@ -192,6 +196,7 @@ $(ECO_TOP)/6_final.gds: $(ECO_STAMPS)/top_gds
 	$(KLAYOUT) -zz -r $(TOP_FLOW)/gds.py -rd def=$(TOP_BUILD)/6_final.def -rd out=$@ \
 	  -rd platform=$(PLATFORM_DIR) -rd design=$(TOP_DESIGN) \
 	  -rd lefs="$(ECO_LAYOUT)/$(PART_DESIGN).lef" -rd gds="$(ECO_LAYOUT)/6_final.gds" 2>&1 | tee $(ECO_TOP)/6_final_gds.log
+	$(call record_outputs,$<,$@)
 
 .PHONY: top-eco-gds eco-layout
 top-eco-gds: $(ECO_TOP)/6_final.gds

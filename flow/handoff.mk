@@ -18,6 +18,7 @@ define write_top_views
 	CORNER=$(1) PART_VIEWS=$(2) VIEW_DIR=$(3) BUILD_DIR=$(BUILD_DIR) SDC_FILE=$(SDC_$(TOP_DESIGN)) \
 	  PLATFORM_DIR=$(PLATFORM_DIR) $(PNR) $(PNR_FLAGS) -threads $(TOP_VIEW_THREADS) \
 	  -log $(3)/views_$(1).log $(TOP_FLOW)/views.tcl
+	$(call record_outputs,$(3)/stamps/views,$(3)/$(TOP_DESIGN)_$(1).lib $(if $(filter ss,$(1)),$(3)/$(TOP_DESIGN).lef))
 endef
 
 # Base top views. The top's final files and the partition's views are hashed
@@ -91,19 +92,6 @@ HANDOFF_ITEMS := \
   eco|$(PART_DESIGN)|eco_script|$(ECO_LAYOUT)/eco_cones.tcl|eco_cones.tcl|$(ECO_STAMPS)/cones \
   eco|$(PART_DESIGN)|equivalence|$(ECO_EQUIVALENCE)|equivalence.txt|$(ECO_LAYOUT)/stamps/equiv_final
 
-# Tell whether the stage that wrote a file would run again: its stamp no
-# longer matches the inputs, or the file is older than the stamp
-define stage_state
-state() { \
-  if [ "$$2" = - ]; then echo source; \
-  elif [ ! -f "$$2" ]; then echo "stale: no stamp $$2"; \
-  else changed=$$(tail -n +2 "$$2" | sha256sum -c 2>/dev/null | grep -v ': OK$$' | cut -d: -f1 | tr '\n' ' '); \
-    if [ -n "$$changed" ]; then echo "stale: changed since $$2: $$changed"; \
-    elif [ "$$2" -nt "$$1" ]; then echo "stale: older than $$2"; \
-    else echo current; fi; \
-  fi; }
-endef
-
 # Copy every file, after checking that none is missing or empty, and list
 # each with its size and checksum. The old hand-off goes first, so that a
 # failed run leaves no manifest behind.
@@ -114,8 +102,7 @@ handoff: $(TOP_VIEW_FILES) $(ECO_TOP_VIEW_FILES)
 	  IFS='|' read -r revision level kind source name stamp <<< "$$item"; \
 	  [ -s "$$source" ] || { echo "missing or empty: $$source ($$revision $$level $$kind)"; missing=1; }; \
 	done; [ $$missing -eq 0 ] || { echo "handoff: FAIL, files missing"; exit 1; }
-	@$(stage_state); \
-	mkdir -p $(HANDOFF_DIR); rows=$(HANDOFF_DIR)/rows; notes=$(HANDOFF_DIR)/notes; : > $$rows; : > $$notes; \
+	@mkdir -p $(HANDOFF_DIR); rows=$(HANDOFF_DIR)/rows; notes=$(HANDOFF_DIR)/notes; : > $$rows; : > $$notes; \
 	count=0; \
 	for item in $(foreach item,$(HANDOFF_ITEMS),'$(item)'); do \
 	  IFS='|' read -r revision level kind source name stamp <<< "$$item"; \
@@ -125,7 +112,7 @@ handoff: $(TOP_VIEW_FILES) $(ECO_TOP_VIEW_FILES)
 	  [ -s $(HANDOFF_DIR)/$$file ] || { echo "handoff: FAIL, empty copy $$file"; exit 1; }; \
 	  bytes=$$(stat -c %s $(HANDOFF_DIR)/$$file); \
 	  sum=$$(sha256sum $(HANDOFF_DIR)/$$file | cut -d' ' -f1); \
-	  stage=$$(state "$$source" "$$stamp"); \
+	  stage=$$(bash scripts/stage_record.sh state "$$source" "$$stamp"); \
 	  case "$$stage" in stale*) echo "$$file $$stage" >> $$notes;; esac; \
 	  echo "$$revision $$level $$kind $$file $$bytes $$sum $$source $${stage%%:*}" >> $$rows; \
 	  count=$$((count + 1)); \
@@ -137,7 +124,7 @@ handoff: $(TOP_VIEW_FILES) $(ECO_TOP_VIEW_FILES)
 	  echo "eco/$(PART_DESIGN)/equivalence.txt names netlist $${proven:-none}, not the handed-off one" >> $$notes; \
 	{ echo "# Hand-off of $(TOP_DESIGN) with $(PART_DESIGN), revisions base and eco"; \
 	  echo "# flow scripts at commit $$(git describe --always --dirty 2>/dev/null || echo unknown)"; \
-	  echo "# stage: current, or stale where the stage that wrote the file would run again; source for repository files"; \
+	  echo "# stage: current where the file is what its stage wrote for the present inputs, else stale; source for repository files"; \
 	  { echo "revision level kind file bytes sha256 source stage"; cat $$rows; } | column -t; \
 	  sed 's/^/# warning: /' $$notes; \
 	  echo "# $$count files, $$(wc -l < $$notes) warnings"; } > $(HANDOFF_DIR)/MANIFEST.txt; \

@@ -9,7 +9,9 @@ KLAYOUT ?= klayout
 
 # Views come from the furthest stage built, or the one named
 # (make part-views PART_VIEW_STAGE=3_place)
-PART_VIEW_STAGE ?= $(if $(wildcard $(PART_BUILD)/6_final.odb),6_final,3_place)
+# A run that builds the final stage takes it too, because the views' stamp
+# gets its inputs when make reads this file, before that stage exists.
+PART_VIEW_STAGE ?= $(if $(wildcard $(PART_BUILD)/6_final.odb)$(filter part-final part-gds,$(MAKECMDGOALS)),6_final,3_place)
 
 # A stage runs again when the content of its inputs changes. Each stamp sets
 # its own settings, since a target's settings pass to its prerequisites.
@@ -21,6 +23,7 @@ $(PART_STAMPS)/$(1): $(3) $(PART_SETUP) $(PART_FLOW)/$(2).tcl FORCE
 
 $(4) &: $(PART_STAMPS)/$(1)
 	$$(call run_stage,$(PART_DESIGN),$(PART_DESIGN)/$(2),$(basename $(notdir $(firstword $(4)))))
+	$$(call record_outputs,$(PART_STAMPS)/$(1),$(4))
 endef
 
 $(eval $(call part_stage,floorplan,floorplan,$(PART_BUILD)/1_synth.v $(PART_FLOW)/pdn.tcl,$(PART_BUILD)/2_floorplan.odb))
@@ -38,6 +41,7 @@ $(PART_STAMPS)/gds: $(PART_BUILD)/6_final.def $(PART_FLOW)/gds.py $(wildcard $(P
 $(PART_BUILD)/6_final.gds: $(PART_STAMPS)/gds
 	$(KLAYOUT) -zz -r $(PART_FLOW)/gds.py -rd def=$(PART_BUILD)/6_final.def -rd out=$@ \
 	  -rd platform=$(PLATFORM_DIR) -rd design=$(PART_DESIGN) 2>&1 | tee $(PART_BUILD)/6_final_gds.log
+	$(call record_outputs,$<,$@)
 
 # Write each corner's view in a session of its own, the LEF with the slow one
 $(PART_STAMPS)/views: private STAMP_SETTINGS = $(PART_VIEW_STAGE)
@@ -49,6 +53,7 @@ $(PART_BUILD)/$(PART_DESIGN).lef: $(PART_BUILD)/$(PART_DESIGN)_ss.lib
 
 $(PART_BUILD)/$(PART_DESIGN)_%.lib: $(PART_STAMPS)/views
 	$(call run_stage,$(PART_DESIGN),$(PART_DESIGN)/views,views_$*,CORNER=$* VIEW_STAGE=$(PART_VIEW_STAGE))
+	$(call record_outputs,$<,$@ $(if $(filter ss,$*),$(PART_BUILD)/$(PART_DESIGN).lef))
 
 .PHONY: part-cts part-route part-final part-gds
 part-cts: $(PART_BUILD)/4_cts.odb

@@ -23,6 +23,7 @@ $(TOP_STAMPS)/$(1): $(3) $(TOP_SETUP) $(TOP_FLOW)/$(2).tcl FORCE
 
 $(4) &: $(TOP_STAMPS)/$(1)
 	$$(call run_stage,$(TOP_DESIGN),$(TOP_DESIGN)/$(2),$(basename $(notdir $(firstword $(4)))))
+	$$(call record_outputs,$(TOP_STAMPS)/$(1),$(4))
 endef
 
 $(eval $(call top_stage,floorplan,floorplan,$(TOP_BUILD)/1_synth.v $(TOP_FLOW)/pdn.tcl $(TOP_FLOW)/repeaters.tcl,\
@@ -43,6 +44,7 @@ $(TOP_BUILD)/6_final.gds: $(TOP_STAMPS)/gds
 	$(KLAYOUT) -zz -r $(TOP_FLOW)/gds.py -rd def=$(TOP_BUILD)/6_final.def -rd out=$@ \
 	  -rd platform=$(PLATFORM_DIR) -rd design=$(TOP_DESIGN) \
 	  -rd lefs="$(PART_LEF)" -rd gds="$(PART_GDS)" 2>&1 | tee $(TOP_BUILD)/6_final_gds.log
+	$(call record_outputs,$<,$@)
 
 # Draw the routed top whole and its west end, small enough for a page
 TOP_PICTURES := $(TOP_BUILD)/6_final.png $(TOP_BUILD)/6_final_west.png
