@@ -139,6 +139,7 @@ $(ECO_EQUIVALENCE): $(ECO_EQUIV)/passed
 	  echo "command: make eco-equivalence (eqcheck --config job.yaml in $(ECO_EQUIV))"; \
 	  echo "netlist sha256: $$(sha256sum $(ECO_PART)/6_final.v | cut -d' ' -f1)"; \
 	  echo; grep -E 'generated-by|outputs|difference|Verdict' $(ECO_EQUIV)/eqcheck.log; } > $@
+	$(call record_outputs,$(ECO_PART)/stamps/equiv_final,$@)
 	cat $@
 
 # Refresh the committed record from the build's summary. The verdict is the
