@@ -143,9 +143,14 @@ $(ECO_EQUIVALENCE): $(ECO_EQUIV)/passed
 	cat $@
 
 # Refresh the committed record from the build's summary. The verdict is the
-# summary without the log's time stamps, so a new run of the same proof
-# reads as unchanged.
+# netlist's checksum and the verdict line; the other lines are compared
+# without the log's time stamps, so a new run of the same proof reads as
+# unchanged.
 define equivalence_verdict
+sed -n -e '/^netlist sha256: /p' -e 's/^.*\] \(Verdict: \)/\1/p' $(1)
+endef
+
+define equivalence_lines
 sed -e 's/^\[[0-9][-0-9]* [0-9][:.0-9]*\] //' $(1)
 endef
 
@@ -153,15 +158,19 @@ endef
 eco-equivalence-record: $(ECO_EQUIVALENCE)
 	@grep -q '^netlist sha256: [0-9a-f]\{64\}$$' $< && grep -q '\] Verdict: ' $< \
 	  || { echo "$<: no netlist checksum or verdict line, record left as it was"; exit 1; }
-	@if [ ! -f $(ECO_EQUIVALENCE_RECORD) ]; then \
-	  echo "$(ECO_EQUIVALENCE_RECORD): new record"; \
-	elif cmp -s $< $(ECO_EQUIVALENCE_RECORD); then \
-	  echo "$(ECO_EQUIVALENCE_RECORD): unchanged"; \
-	elif diff <($(call equivalence_verdict,$(ECO_EQUIVALENCE_RECORD))) <($(call equivalence_verdict,$<)) > /dev/null; then \
-	  echo "$(ECO_EQUIVALENCE_RECORD): verdict unchanged, new time stamps"; \
+	@record=$(ECO_EQUIVALENCE_RECORD); \
+	if [ ! -f $$record ]; then \
+	  echo "$$record: new record"; \
+	elif cmp -s $< $$record; then \
+	  echo "$$record: unchanged"; \
+	elif ! diff <($(call equivalence_verdict,$$record)) <($(call equivalence_verdict,$<)) > /dev/null; then \
+	  echo "$$record: VERDICT CHANGED, recorded (<) and new (>):"; \
+	  diff <($(call equivalence_verdict,$$record)) <($(call equivalence_verdict,$<)) || true; \
+	elif diff <($(call equivalence_lines,$$record)) <($(call equivalence_lines,$<)) > /dev/null; then \
+	  echo "$$record: verdict unchanged, new time stamps"; \
 	else \
-	  echo "$(ECO_EQUIVALENCE_RECORD): VERDICT CHANGED, recorded (<) and new (>):"; \
-	  diff <($(call equivalence_verdict,$(ECO_EQUIVALENCE_RECORD))) <($(call equivalence_verdict,$<)) || true; \
+	  echo "$$record: verdict unchanged, other lines changed, recorded (<) and new (>):"; \
+	  diff <($(call equivalence_lines,$$record)) <($(call equivalence_lines,$<)) || true; \
 	fi
 	cp $< $(ECO_EQUIVALENCE_RECORD)
 	@sed -n -e 's/^netlist sha256: /netlist /p' -e 's/.*\] Verdict: \([^(]*(exit [0-9]*)\).*/verdict \1/p' $(ECO_EQUIVALENCE_RECORD)
