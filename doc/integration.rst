@@ -397,6 +397,10 @@ Note the following about the files:
 - The six memories of each partition (``fakeram_256x128``,
   ``fakeram_256x64``, ``fakeregfile_128x64``) have no layout in the
   platform, and their cells are empty in both GDS files.
+- The GDS files are written without creation dates (every date field is
+  zero), so a rebuild from the same layout gives the same checksum. The
+  GDS files of release 1.0 were written with dates, so their checksums
+  differ from those of a rebuild although the layout is the same.
 
 Figures and where they come from
 --------------------------------
