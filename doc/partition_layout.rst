@@ -37,8 +37,10 @@ target and runs again only when the content of one of its inputs changes.
      - ``csir_part.lef``, ``csir_part_ss.lib``, ``csir_part_tt.lib``, ``csir_part_ff.lib``, with the netlist and SPEF above
 
 Every stage runs with 8 threads. The views come from the furthest stage that
-has been built. Before the partition is routed you can give the top early
-views with ``make part-views PART_VIEW_STAGE=3_place``.
+has been built, or from the final stage when the same make run builds it
+(``make part-final part-views`` or ``make part-gds part-views``). Before the
+partition is routed you can give the top early views with ``make part-views
+PART_VIEW_STAGE=3_place``.
 
 Floorplan
 ---------
@@ -409,7 +411,10 @@ never build or write them, so you must build the base partition first.
      - ``csir_part/eco_count.txt``
    * - ``make eco-equivalence``
      - proves the ECO netlist equal to the patched RTL
-     - ``csir_part/equiv_final/``, ``tools/eco_equivalence.txt``
+     - ``csir_part/equiv_final/``, ``csir_part/eco_equivalence.txt``
+   * - ``make eco-equivalence-record``
+     - copies the summary of the proof into the checkout and tells whether the verdict changed
+     - ``tools/eco_equivalence.txt`` in the checkout
 
 Synthesis keeps bits 2 of the held values, which the base dropped as
 unloaded, so the ECO adds eight registers (``held_i[0..3][2]`` and
