@@ -106,7 +106,8 @@ eco-bench-base: $(ECO_BUILD)/bench_base/verilator/passed $(ECO_BUILD)/bench_base
 # one stops the stage.
 ECO_LAYOUT := $(ECO_BUILD)/$(PART_DESIGN)
 ECO_BASE := $(PART_BUILD)/6_final
-ECO_FINAL := $(addprefix $(ECO_LAYOUT)/6_final,.odb .def .v $(foreach corner,$(VIEW_CORNERS),_$(corner).spef))
+ECO_FINAL := $(addprefix $(ECO_LAYOUT)/6_final,.odb .def .v $(foreach corner,$(VIEW_CORNERS),_$(corner).spef)) \
+  $(ECO_LAYOUT)/spare_assignment.txt
 ECO_VIEW_FILES := $(ECO_LAYOUT)/$(PART_DESIGN).lef $(foreach corner,$(VIEW_CORNERS),$(ECO_LAYOUT)/$(PART_DESIGN)_$(corner).lib)
 ECO_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7*
 

@@ -90,6 +90,7 @@ HANDOFF_ITEMS := \
   $(call top_items,eco,$(ECO_TOP),$(ECO_TOP)/6_final.gds,$(ECO_STAMPS)/top_gds) \
   eco|$(PART_DESIGN)|eco_patch|$(ECO_PATCH)|$(notdir $(ECO_PATCH))|- \
   eco|$(PART_DESIGN)|eco_script|$(ECO_LAYOUT)/eco_cones.tcl|eco_cones.tcl|$(ECO_STAMPS)/cones \
+  eco|$(PART_DESIGN)|spare_assignment|$(ECO_LAYOUT)/spare_assignment.txt|spare_assignment.txt|$(ECO_STAMPS)/final \
   eco|$(PART_DESIGN)|equivalence|$(ECO_EQUIVALENCE)|equivalence.txt|$(ECO_LAYOUT)/stamps/equiv_final
 
 # Copy every file, after checking that none is missing or empty, and list

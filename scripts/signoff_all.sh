@@ -51,7 +51,7 @@ builds() {
 
   # The project's own checks of the base revision, on the final netlists
   step own_checks make --no-print-directory -k SCAN_STAGE=6_final \
-    check-floorplan scan-sim reset-check flat-timing vt-share clock-report
+    check-floorplan scan-sim reset-check flat-timing vt-share clock-report spare-use
 
   # ECO revision: patch, bench, the ECO on the routed partition, its count
   # and equivalence, and its own checks
@@ -79,12 +79,15 @@ signoffs &
 signoff_line=$!
 wait "$build_line" "$signoff_line"
 
+# Power by kind and the worst paths of every sign-off run and flat timing
+step run_reports make --no-print-directory -k power-breakdown worst-paths
+
 # Print each sign-off run's verdict and the steps that failed
 echo
 grep -h "^SIGNOFF" "$status_dir"/*signoff.log
 failures=()
 for name in partition_layout top_layout own_checks eco_bench eco_layout eco_own_checks handoff \
-    partition_signoff top_signoff eco_partition_signoff eco_top_signoff; do
+    partition_signoff top_signoff eco_partition_signoff eco_top_signoff run_reports; do
   if [ "$(cat "$status_dir/$name.status" 2>/dev/null)" != pass ]; then
     failures+=("$name")
   fi

@@ -7,13 +7,15 @@ def = "build/eco/csir_part/6_final.def"
 gds = "build/eco/csir_part/6_final.gds"
 
 # Every cell of the base stays, fill and taps too, in its place and with its
-# master: only wires and vias change. The clock tree keeps its cells and
-# sinks, since the eight new registers are spare flops that the base already
-# clocked from the held values' clock gate.
+# master: only wires and vias change. The clock tree keeps its cells, and its
+# sinks but the eight spare flops that become bit 2 of the held values: they
+# move from a free-running leaf to their neighbours' leaves behind the held
+# values' clock gate.
 [frozen]
 start = "build/csir_part/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
-reason = "the rounding change rewires spare cells of the base; nothing but metal may differ"
+except = ["spare_pool*_sdfhx1_*"]
+reason = "the rounding change rewires spare cells of the base, and moves the clock pins of the pool's spare flops that it takes onto the held values' gated clock; nothing but metal may differ"
 
 # The requirement allows 250 cells added and 1,200 moved; a metal-only change
 # adds and moves none

@@ -81,34 +81,6 @@ foreach kind [lsort [dict keys $free]] {
   flow_step "[llength [dict get $free $kind]] unused spares of $kind"
 }
 
-# Trace a clock pin back through buffers and inverters to its clock gate
-proc clock_gate_of {inst} {
-  set iterm [$inst findITerm CLK]
-  for {set depth 0} {$depth < 32} {incr depth} {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [llength [$net getBTerms]]} {
-      return ""
-    }
-    set driver ""
-    foreach candidate [$net getITerms] {
-      if {[$candidate isOutputSignal]} {
-        set driver [$candidate getInst]
-      }
-    }
-    if {$driver eq ""} {
-      return ""
-    }
-    if {[string match ICG* [[$driver getMaster] getName]]} {
-      return [$driver getName]
-    }
-    set iterm [$driver findITerm A]
-    if {$iterm eq "NULL"} {
-      return ""
-    }
-  }
-  return ""
-}
-
 proc centre {inst} {
   set box [$inst getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
@@ -119,10 +91,10 @@ proc distance {a b} {
 }
 
 # Take the pool's spare flop nearest each new register's bit-3 neighbour.
-# Spare flops run on a free clock, so a register whose neighbour sits behind
-# a clock gate gets a hold multiplexer on the gate's enable.
+# Spare flops run on a free clock, so each taken flop moves to its
+# neighbour's clock net, behind the held values' clock gate.
 set flop_of [dict create]
-set gate_of [dict create]
+set clock_of [dict create]
 foreach flop $eco_flops {
   lassign $flop name master
   set neighbour [instance_by_name [string map {{][2]$} {][3]$}} $name]]
@@ -148,56 +120,10 @@ foreach flop $eco_flops {
   set kind [[$best getMaster] getName]
   dict set free $kind [lsearch -all -inline -not -exact [dict get $free $kind] $best]
   dict set flop_of $name $best
-  set gate [clock_gate_of $neighbour]
-  if {$gate ne "" && [clock_gate_of $best] ne $gate} {
-    dict set gate_of $name $gate
-  }
-  flow_step [format "%s takes %s, %.1f um from its neighbour, clock gate %s" $name [$best getName] \
-    [expr {$best_distance / double($dbu)}] [expr {$gate eq "" ? "none" : $gate}]]
+  dict set clock_of $name [[$neighbour findITerm CLK] getNet]
+  flow_step [format "%s takes %s, %.1f um from its neighbour, clock net %s" $name [$best getName] \
+    [expr {$best_distance / double($dbu)}] [[dict get $clock_of $name] getName]]
 }
-
-# Take the hold multiplexers' cells nearest their flops, ahead of the cones:
-# for each flop an inverter for its true output and an AO22, and for each
-# clock gate one inverter of its enable
-proc take_nearest {kind place} {
-  global free
-  set best ""
-  foreach spare [dict get $free $kind] {
-    set d [distance [centre $spare] $place]
-    if {$best eq "" || $d < $best_distance} {
-      set best $spare
-      set best_distance $d
-    }
-  }
-  if {$best eq ""} {
-    error "no unused spare of $kind left for a hold multiplexer"
-  }
-  dict set free $kind [lsearch -all -inline -not -exact [dict get $free $kind] $best]
-  return $best
-}
-set mux_of [dict create]
-set flops_of_gate [dict create]
-set enable_inverter_of [dict create]
-foreach name [dict keys $gate_of] {
-  set gate [dict get $gate_of $name]
-  set place [centre [dict get $flop_of $name]]
-  dict set mux_of $name [list [take_nearest INVx1_ASAP7_75t_R $place] [take_nearest AO22x1_ASAP7_75t_R $place]]
-  dict lappend flops_of_gate $gate $name
-}
-if {[dict size $gate_of]} {
-  foreach gate [dict keys $flops_of_gate] {
-    set sx 0
-    set sy 0
-    foreach name [dict get $flops_of_gate $gate] {
-      lassign [centre [dict get $flop_of $name]] x y
-      incr sx $x
-      incr sy $y
-    }
-    set count [llength [dict get $flops_of_gate $gate]]
-    dict set enable_inverter_of $gate [take_nearest INVx1_ASAP7_75t_R [list [expr {$sx / $count}] [expr {$sy / $count}]]]
-  }
-}
-flow_step "[dict size $mux_of] hold multiplexers on [dict size $enable_inverter_of] clock gates"
 
 # Take a spare gate for each new cell. Cells go in order of their distance
 # from placed pins, each to the unused spare of its kind nearest the middle
@@ -575,55 +501,20 @@ foreach source [dict keys $cell_of] {
   }
 }
 
-# Wire the hold multiplexers: D = enable ? new value : Q
-proc spare_net {inst pin label} {
-  set iterm [$inst findITerm $pin]
-  set net [$iterm getNet]
-  if {$net eq "NULL"} {
-    set net [odb::dbNet_create [block] "eco_${label}"]
-    $iterm connect $net
-  }
-  touch $net
-  return $net
-}
-set enable_n [dict create]
-foreach gate [dict keys $enable_inverter_of] {
-  set inverter [dict get $enable_inverter_of $gate]
-  release_spare $inverter
-  set enable [[[instance_by_name $gate] findITerm ENA] getNet]
-  [$inverter findITerm A] connect $enable
-  touch $enable
-  dict set enable_n $gate [spare_net $inverter Y "enable_n_[dict size $enable_n]"]
-}
-set mux_input [dict create]
-set index 0
-foreach name [dict keys $mux_of] {
-  lassign [dict get $mux_of $name] inverter mux
-  set gate [dict get $gate_of $name]
-  set spare [dict get $flop_of $name]
-  release_spare $inverter
-  release_spare $mux
-  [$inverter findITerm A] connect [dict get $flop_nets $name]
-  set true_output [spare_net $inverter Y "held_q_$index"]
-  set enable [[[instance_by_name $gate] findITerm ENA] getNet]
-  [$mux findITerm A1] connect $enable
-  [$mux findITerm B1] connect [dict get $enable_n $gate]
-  [$mux findITerm B2] connect $true_output
-  dict set mux_input $name [$mux findITerm A2]
-  set output [spare_net $mux Y "held_d_$index"]
-  set d [$spare findITerm D]
-  release_spare $spare
-  $d connect $output
-  incr index
+# Move each taken flop onto its neighbour's clock net
+foreach name [dict keys $flop_of] {
+  set clock [[dict get $flop_of $name] findITerm CLK]
+  touch [$clock getNet]
+  $clock disconnect
+  $clock connect [dict get $clock_of $name]
+  touch [dict get $clock_of $name]
 }
 
 # Move each D pin to its new cone. A base register's old cone stays in
 # place, unloaded, since the change keeps every cell.
 foreach endpoint $eco_endpoints {
   lassign $endpoint name pin reference
-  if {[dict exists $mux_input $name]} {
-    set iterm [dict get $mux_input $name]
-  } elseif {[dict exists $flop_of $name]} {
+  if {[dict exists $flop_of $name]} {
     set spare [dict get $flop_of $name]
     release_spare $spare
     set iterm [$spare findITerm $pin]
@@ -646,7 +537,7 @@ foreach spare [dict values $flop_of] {
     }
   }
 }
-flow_step "rewired [dict size $cell_of] spare gates for the cones, [expr {2 * [dict size $mux_of] + [dict size $enable_inverter_of]}] for hold multiplexers, [dict size $flop_of] spare flops"
+flow_step "rewired [dict size $cell_of] spare gates and [dict size $flop_of] spare flops"
 
 # Follow a scan chain from a net to the next scan input or scan_out port,
 # through buffers, and give the pins on the way
@@ -724,17 +615,8 @@ foreach name [lsort [dict keys $flop_of]] {
   puts $out [format "register %s %s %s %.3f %.3f chain %d position %d of %d" $name [$spare getName] \
     [[$spare getMaster] getName] [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] $chain $position $length]
 }
-set gates $cell_of
-foreach name [dict keys $mux_of] {
-  lassign [dict get $mux_of $name] inverter mux
-  dict set gates "hold_q:$name" $inverter
-  dict set gates "hold_mux:$name" $mux
-}
-foreach gate [dict keys $enable_inverter_of] {
-  dict set gates "hold_enable_n:$gate" [dict get $enable_inverter_of $gate]
-}
-foreach source [lsort [dict keys $gates]] {
-  set spare [dict get $gates $source]
+foreach source [lsort [dict keys $cell_of]] {
+  set spare [dict get $cell_of $source]
   lassign [$spare getLocation] x y
   puts $out [format "gate %s %s %s %.3f %.3f" $source [$spare getName] [[$spare getMaster] getName] \
     [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
