@@ -37,6 +37,8 @@ def main():
     parser.add_argument("--remove-port", action="append", default=[])
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--budget", type=int, default=7200)
+    parser.add_argument("--hints", action="append", default=[],
+                        help="hint folders under the job's in/, in/stages if none is given")
     args = parser.parse_args()
 
     out = pathlib.Path(args.out)
@@ -64,7 +66,7 @@ def main():
         "coarse_cells: true",
         "clock: %s" % quoted(args.clock),
         "constants: {%s}" % constants,
-        "hints: ['in/stages']",
+        "hints: %s" % quoted(["in/" + name for name in (args.hints or ["stages"])]),
         "threads: %d" % args.threads,
         "budget_wall_s: %d" % args.budget,
         "report_json: 'report.json'",

@@ -120,7 +120,9 @@ $(ECO_EQUIV)/passed: $(ECO_PART)/stamps/equiv_final
 	  --findings $(ECO_EQUIV)/ref.findings -o $(ECO_EQUIV)/in/ref.v $(ECO_PART_RTL) \
 	  2>&1 | tee $(ECO_EQUIV)/ref.log
 	cp -r $(ECO_PART)/stages $(ECO_EQUIV)/in/stages
+	cp -r build/csir_part/stages $(ECO_EQUIV)/in/base_stages
 	python3 tools/eqcheck_job.py --netlist $(ECO_PART)/6_final.v --findings $(ECO_EQUIV)/ref.findings \
+	  --hints stages --hints base_stages \
 	  --out $(ECO_EQUIV) --top csir_part \
 	  --remove-port scan_out --clock core_clk --constant scan_en=0 --constant test_mode=0 \
 	  --reset core_rst_n=0 --reset-cycles 3 \
