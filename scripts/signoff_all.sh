@@ -56,7 +56,8 @@ builds() {
   # ECO revision: patch, bench, the ECO on the routed partition, its count
   # and equivalence, and its own checks
   step eco_bench make --no-print-directory eco-rtl eco-cases eco-bench
-  step eco_layout make --no-print-directory eco-layout eco-equivalence
+  step eco_layout make --no-print-directory eco-layout
+  step eco_equivalence make --no-print-directory eco-equivalence
   step eco_own_checks make --no-print-directory -k eco-checks
 
   # Hand-off views of both revisions
@@ -86,7 +87,7 @@ step run_reports make --no-print-directory -k power-breakdown worst-paths
 echo
 grep -h "^SIGNOFF" "$status_dir"/*signoff.log
 failures=()
-for name in partition_layout top_layout own_checks eco_bench eco_layout eco_own_checks handoff \
+for name in partition_layout top_layout own_checks eco_bench eco_layout eco_equivalence eco_own_checks handoff \
     partition_signoff top_signoff eco_partition_signoff eco_top_signoff run_reports; do
   if [ "$(cat "$status_dir/$name.status" 2>/dev/null)" != pass ]; then
     failures+=("$name")

@@ -36,6 +36,10 @@ def spares_of(def_path):
 
 
 def kind(master):
+    # Repair may size or swap a spare flop, which stays free for the tree
+    # builder, so flops count as one kind whatever their drive
+    if master.startswith("SDFH"):
+        return "SDFH"
     return master.replace("_ASAP7_75t_R", "")
 
 
