@@ -86,13 +86,18 @@ foreach line [lrange $lines 1 end] {
     continue
   }
   set pin [get_pins -quiet $name]
-  set net [expr {$pin eq "" ? "" : [get_nets -quiet -of_objects $pin]}]
-  if {$net eq ""} {
+  if {$pin eq ""} {
     lappend loaded "$name (not found)"
     continue
   }
-  set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
-  if {[llength $loads] > 0 || [llength [get_ports -quiet -of_objects $net]] > 0} {
+
+  # An output with no net at all, a spare cell's, drives nothing
+  set net [get_nets -quiet -of_objects $pin]
+  set loads {}
+  if {$net ne ""} {
+    set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+  }
+  if {[llength $loads] > 0 || ($net ne "" && [llength [get_ports -quiet -of_objects $net]] > 0)} {
     lappend loaded "$name ([llength $loads] loads)"
     continue
   }
