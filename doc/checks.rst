@@ -4,10 +4,11 @@ Project checks
 ``csir_top`` holds eight hardened copies of ``csir_part``. The layout
 stitches the scan chains of both levels, and the top sees each partition
 through its timing views. The sign-off command judges timing, equivalence,
-crossings and the rest of each level, and five checks of the project cover
+crossings and the rest of each level, and six checks of the project cover
 what it does not measure: that every scan chain shifts in simulation, that
 the control outputs leave reset known, timing read flat across the
-partitions, the share of SLVT cells, and the clock tree's insertion delay.
+partitions, the share of SLVT cells, the clock tree's insertion delay, and
+the spare cells that the ECO takes.
 Each check is a make target, prints its progress, and exits non-zero with
 the reason when its target is missed or when it cannot run. A missing file,
 a missing report section, a line that cannot be parsed and a time-out are
@@ -34,6 +35,9 @@ failures.
    * - ``make clock-report``
      - insertion delay and skew, per level and corner
      - every clock has a tree and can be timed
+   * - ``make spare-use``, ``make spare-use-eco``
+     - spare cells by kind, and those that the ECO took
+     - the ECO took pool spares alone, and the pool holds 1.5 times each kind it took
 
 Every run writes under ``build/checks/`` unless another path is named below.
 A target that covers both levels stops at the first level that fails, so
@@ -223,13 +227,40 @@ register clock pin of the clock without an arrival.
    make clock-report                       # 6_final
    make clock-report-csir_part CLOCK_STAGE=4_cts
 
+Spare cells
+-----------
+
+``make spare-use`` counts each level's spare cells by kind in its final DEF,
+apart for the groups and the pool, and writes the table to
+``build/checks/LEVEL/spare_use.txt``. ``make spare-use-eco`` adds the spares
+that the ECO took, read from its assignment
+(``build/eco/csir_part/spare_assignment.txt``), and fails where the ECO took
+a spare outside the pool, a cell that is no spare of the named kind, or
+where the pool holds less than 1.5 times what the ECO took of a kind. Spare
+flops count as one kind, since repair may size them. The floorplan check
+counts the spare groups of each level and tests that every pool spare lies
+within 12 um of a quantizer register.
+
+Run reports
+-----------
+
+``make power-breakdown`` splits each sign-off run's power, read from the
+sign-off's own per-instance table, into the memories' ``power.macro_mw``,
+each memory kind's own Liberty power, registers, combinational logic, the
+clock network and leakage, and fails unless the parts add up to the run's
+figures. ``make worst-paths`` lists the five worst setup and hold paths of
+each sign-off run and of flat timing, with the units that each crosses, and
+fails unless the worst path of each list is the run's worst slack. Both read
+``SIGNOFF_DIR`` (default ``build/signoff``) and write under
+``build/reports/``.
+
 ECO revision
 ------------
 
 ``make eco-checks`` runs the checks on the ECO revision: the scan shift of
 the ECO partition's final netlist, the reset check on the patched copy of
-the RTL, and flat timing of the base top with the ECO partition's netlist
-and SPEF, in ``build/checks/eco/``. ``make signoff`` runs the base checks on
+the RTL, flat timing of the base top with the ECO partition's netlist and
+SPEF, and the spare use of the ECO, in ``build/checks/eco/``. ``make signoff`` runs the base checks on
 the final databases (``SCAN_STAGE=6_final``) and then these.
 
 Failing cases
@@ -273,3 +304,18 @@ Each check was run once on a damaged copy and failed as below.
    * - ``clock-report``
      - the partition after clock tree synthesis with every clock buffer and inverter removed
      - no tree on ``core_clk``
+   * - ``spare-use-eco``
+     - the ECO's assignment with one flop taken from a group of the array
+     - the ECO took ``spare_g00_sdfhx1_0``, outside the pool
+   * - ``spare-use-eco``
+     - the pool checked against 1.7 times what the ECO took, in place of 1.5
+     - AO21x1, AO221x1, AO32x1, INVx1, NOR2x1 and OR3x1 short
+   * - ``check-floorplan``
+     - a plan of 5 um for the pool's reach and of 30 spare groups at the top
+     - every pool spare within 6.5 um, plan 5, reported as failing
+   * - ``power-breakdown``
+     - the partition's power table without its leakage column, without the quantizer's 728 rows, and without ``clocks.log``
+     - the header reported against the expected one; a sum of 59.4470 mW against 59.5832 mW; the missing file named
+   * - ``worst-paths``
+     - a timing report cut after 100 lines, and reports without their worst path
+     - the last path named as having no slack; the worst path reported against the run's worst slack

@@ -274,11 +274,12 @@ parity, which you need for the test patterns. In functional mode hold
 ``scan_en`` and ``test_mode`` at 0. The top's twelve synchronizer flops are
 on no chain.
 
-The ECO revision adds eight flops to each partition and changes the length
-of its chains 3, 4 and 9 (to 434, 433 and 438 flops). At the top these are
-chains 14k+3, 14k+4 and 14k+9 of every partition k, so test patterns of one
-revision do not fit the other. Every chain stays under the limit of 500
-flops.
+Both levels hold spare flops, which sit in the chains like every other
+flop. The ECO revision takes eight of the partition's spare flops for bit 2
+of the held values and leaves every chain as it was, so the chains have the
+same flops, lengths and order in both revisions. The values that those eight
+flops capture differ, so the expected responses of a pattern differ between
+the revisions. Every chain stays under the limit of 500 flops.
 
 Revisions
 ---------
@@ -296,7 +297,7 @@ Revisions
      - routed with eight base partitions
    * - ECO
      - rounds to nearest and saturates, q = min(127, max(−128, floor((v + 4) / 8)))
-     - the routed base with a scripted ECO of the quantizer
+     - the routed base with a metal-only ECO of the quantizer on its spare cells
      - the base top's layout, netlist and wiring, with the ECO partition's GDS and views
 
 v is the 11-bit value with three fraction bits that the spatial expander
@@ -306,6 +307,14 @@ the precoder words that the partitions store, so the values on
 norms on ``metric_tdata`` differ between the revisions. Ports, timing
 budgets, outline, pins and supply grid are the same, and the abstracts of
 both levels are identical between the revisions.
+
+The revisions share every base layer. In each partition the ECO wires the
+rounding change into spare cells that the base already holds, so every
+cell, tap and fill cell stands in the same place with the same master, and
+only wires and vias differ. The sign-off's frozen check of the ECO
+partition compares it with the base layout and keeps the base layers, the
+clock tree, placement, pins and outline (its frozen check passed all seven items in the ECO partition's sign-off run of ``make signoff`` at commit 4e48f45). The top's own
+layout is the same file in both revisions.
 
 Ties round upward for both signs. This tie rule is an assumption of the
 design, since the requirement names round-to-nearest without one, and it
@@ -418,47 +427,47 @@ partition's power.
      - Value
      - From
    * - Setup slack at SS, partition
-     - +32.1 ps, estimate
-     - sign-off of the partition in ``make signoff``, commit 6c65b8f
+     - +26.0 ps (base), estimate
+     - sign-off of the partition in ``make signoff``, commit 4e48f45
    * - Hold slack at SS and FF, partition
-     - +9.1 ps, estimate
-     - sign-off of the partition in ``make signoff``, commit 6c65b8f
+     - +8.2 ps (base), estimate
+     - sign-off of the partition in ``make signoff``, commit 4e48f45
    * - Setup slack at SS, top
-     - +20.6 ps (both revisions)
-     - sign-off of the top in ``make signoff``, commit 6c65b8f
+     - +10.1 ps (base)
+     - sign-off of the top in ``make signoff``, commit 4e48f45
    * - Hold slack at FF, top
-     - +7.7 ps (both revisions)
-     - sign-off of the top in ``make signoff``, commit 6c65b8f
+     - +7.1 ps (base)
+     - sign-off of the top in ``make signoff``, commit 4e48f45
    * - Setup at SS and hold at FF, both levels read flat
-     - +8.6 ps and +8.8 ps (base), +19.3 ps and +8.8 ps (ECO), estimate
-     - ``make flat-timing`` and ``make eco-checks`` in ``make signoff``, commit 6c65b8f (``runs/flat-timing.txt``)
+     - +11.5 ps and −2.1 ps (base), −11.2 ps and −2.0 ps (ECO), estimate; the negative figures are misses on port paths of the top, timed from the flat run's port reference
+     - ``make flat-timing`` and ``make eco-checks`` at commit 77c340b on the build of ``make signoff``, commit 4e48f45 (``runs/flat-timing.txt``)
    * - Power, partition
-     - 59.6 mW at TT, estimate
-     - sign-off of the partition in ``make signoff``, commit 6c65b8f
+     - 59.6 mW at TT (base), estimate
+     - sign-off of the partition in ``make signoff``, commit 4e48f45
    * - Power, top with its partitions
-     - 490.1 mW (base), 489.4 mW (ECO) at TT, estimate
-     - sign-off of the top in ``make signoff``, commit 6c65b8f
+     - 490.1 mW (base) at TT, estimate
+     - sign-off of the top in ``make signoff``, commit 4e48f45
    * - Static drop, partition
-     - 0.39%, estimate
-     - sign-off of the partition in ``make signoff``, commit 6c65b8f
+     - 0.39% (base), estimate
+     - sign-off of the partition in ``make signoff``, commit 4e48f45
    * - Static drop, top
-     - 0.895% on VDD and 0.838% on VSS (base), 0.894% and 0.836% (ECO), estimate
-     - sign-off of the top in ``make signoff``, commit 6c65b8f
-   * - Scan chain lengths, base
-     - 432 or 433 (partition), 447 or 448 (top)
-     - ``make scan-sim`` on the final netlists in ``make signoff``, commit 6c65b8f
+     - 0.895% on VDD and 0.837% on VSS (base), estimate
+     - sign-off of the top in ``make signoff``, commit 4e48f45
+   * - Scan chain lengths, both revisions
+     - 434 or 435 (partition), 448 or 449 (top), and 81 on ``apb_clk``
+     - ``make scan-sim`` on the final netlists in ``make signoff``, commit 4e48f45
    * - Clock insertion delays
      - as in Clocks and resets
-     - the top's Liberty views written in ``make signoff``, commit 6c65b8f
-   * - ECO cells added, removed, moved
-     - 249, 10, 0
-     - ECO run 02, in ``make signoff``, commit 6c65b8f
+     - the top's Liberty views of release 1.0; not yet read again for 1.1
+   * - ECO cells added, removed, moved, resized
+     - 0, 0, 0, 0 (207 spares of the pool taken)
+     - ``flow/csir_part/eco.tcl`` and ``scripts/eco_count.py`` in ``make signoff``, commit 4e48f45
    * - ECO netlist against the patched RTL
-     - equivalent
-     - ECO run 02, ``tools/eco_equivalence.txt``
+     - not proven: the equivalence search of ``make eco-equivalence`` ended without an answer; the sign-off's gate-level bench passed on the ECO netlist
+     - ``make signoff``, commit 4e48f45
    * - ECO setup at SS, quantizer's worst path
-     - +201.4 ps (base +265.3 ps)
-     - the layout tool's own timing, ECO run 02
+     - +193.0 ps (base +262.8 ps)
+     - the layout tool's own timing, run record csir_part-11
 
 The following are open or have not been measured:
 

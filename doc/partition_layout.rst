@@ -50,8 +50,8 @@ netlist that it reads, so the die follows the netlist. The cells grow on the
 way to the routed layout, and the growth was measured on the last runs of
 this layout. Placement swaps each flop for a scan flop and repairs the
 netlist. The clock tree, the hold repair after it and the hold repair on the
-global routes add the rest. The quantizer's ECO room counts as cells, and
-utilization counts the macros.
+global routes add the rest. The quantizer's ECO room, which the spare
+pool now takes, counts as cells, and utilization counts the macros.
 
 .. list-table::
    :header-rows: 1
@@ -70,7 +70,7 @@ utilization counts the macros.
      - 4,938 to 5,203 um2
    * - ECO room
      - 50 um2
-     - 250 cells of 0.2 um2
+     - 250 cells of 0.2 um2, kept in the sizing; the spares take 67 um2
    * - Planned cell area
      - 5,269 um2
      - 
@@ -170,17 +170,22 @@ placement (``spine_valid`` and ``rdreq_valid``), because sign-off wants a
 buffer between a switching port and logic. The buffers are kept by
 ``set_dont_touch``, since repair would take them out again.
 
-Quantizer ECO room
-~~~~~~~~~~~~~~~~~~
+Spare cells
+~~~~~~~~~~~
 
-The precoder quantizer may take a rounding ECO of up to 250 cells. A square
-that holds their area at 70% is blocked among the quantizer's cells until
-they are legal, and then freed. After placement, 160 um2 are free in the
-square around the quantizer, against the 50 um2 that the ECO needs. Its
-paths must keep 250 ps of setup slack at SS, so the layout times every path
-through a quantizer cell to 654.2 ps (the period less 250 ps). This bound is
-the flow's own: the views and sign-off read the constraints as they are,
-and the final report gives the quantizer's slack on them.
+After the first global placement the script adds the spare cells
+(specification, section Spare cells): 11 groups of 14 cells on a 5 by 4 grid
+over the core, and the pool among the quantizer's ``held`` and ``word``
+registers, in one part for each cluster of those registers more than 20 um
+apart along x. Each group and part is laid into the rows of a square around
+its point at 35% of the rows. The spares are then held in place while the
+logic is placed again around them, and are legalized with the rest. Every
+spare flop takes the clock of the nearest register whose clock runs free.
+The quantizer's paths must keep 250 ps of setup slack at SS for the
+rounding change, so the layout times every path through a quantizer cell to
+654.2 ps (the period less 250 ps). This bound is the flow's own: the views
+and sign-off read the constraints as they are, and the final report gives
+the quantizer's slack on them.
 
 Power grid
 ----------
@@ -367,8 +372,8 @@ Checks
      - 14, at most 450 flops each, one clock each, every scan flop on one
    * - Layers
      - signals up to M6, supply pins on M6
-   * - ECO room
-     - 50 um2 free around the quantizer
+   * - Spares
+     - 11 groups over the core, and a pool within 12 um of the quantizer's registers
 
 ECO revision
 ------------
@@ -398,11 +403,11 @@ never build or write them, so you must build the base partition first.
      - runs ``quantizer_edges`` on the base RTL with the values of truncation
      - ``bench_base/``
    * - ``make eco-synth``
-     - synthesizes the patched RTL
+     - synthesizes the patched RTL with its logic on the spare kinds alone
      - ``csir_part/1_synth.v``
    * - ``make part-eco``
-     - takes the changed cones into the routed base (``flow/csir_part/eco.tcl``)
-     - ``csir_part/6_final.odb``, ``.def``, ``.v``, the three SPEF files, ``6_eco.log``
+     - wires the changed cones into the base's spare cells (``flow/csir_part/eco.tcl``)
+     - ``csir_part/6_final.odb``, ``.def``, ``.v``, the three SPEF files, ``spare_assignment.txt``, ``6_eco.log``
    * - ``make part-eco-gds part-eco-views``
      - merges the GDS and writes the LEF and the three Liberty views, as for the base
      - ``csir_part/6_final.gds``, ``csir_part.lef``, ``csir_part_*.lib``
@@ -425,55 +430,61 @@ sides, and walks back from each changed D pin. A signal that a base pin
 already carries is taken from the base, its complement through one new
 inverter, and only the cells behind the other signals are copied. An
 inverter behind a cell that drives nothing else becomes the cell's
-complement where the library has one outside the dont-use list. Random
-patterns can match two different signals, so the equivalence proof, not the
-matching, decides whether the ECO is right.
+complement where a spare kind is one. Random patterns can match two
+different signals, so the equivalence proofs, not the matching, decide
+whether the ECO is right.
 
-The ECO stage then works on the routed base in this order:
+The ECO stage then works on the routed base, and changes wires alone:
 
-1. It removes the fill and starts the incremental global route.
-2. It adds each new register as an SDFH beside its bit-3 neighbour, on the
-   neighbour's clock leaf and scan enable, and puts it right behind that
-   neighbour in its scan chain. A chain that runs through buffers shared
-   with logic is cut after the last shared net.
-3. It copies the cells, joins them to the base signals, moves each D pin to
-   its new cone, and removes the base cells that drove only the old D pins.
-4. It legalizes the new cells with every other cell locked, and sizes the
-   new cells alone (every base cell under dont_touch, no buffers) to the
-   quantizer's 250 ps bound. A buffer that the repair adds all the same is
-   taken out again.
-5. It destroys the wires of every net whose pins changed, finishes the
-   incremental global route, routes in detail and checks antennas.
-6. It fills the rows again and writes the database, DEF, netlist and SPEF as
-   the final stage does, then reports timing and the quantizer's paths.
+1. It lists the pool's unused spares by kind. The array of groups stays for
+   later fixes.
+2. It takes for each new register the pool's spare flop nearest its bit-3
+   neighbour, and moves that flop's clock pin onto the neighbour's leaf,
+   behind the held values' clock gate. The flop stays where it is in its
+   scan chain.
+3. It keeps each new gate in the part of the pool nearest the registers
+   that it feeds (a gate that feeds a new held register stays by it), takes
+   for it the unused spare of its kind nearest the middle of the pins it
+   joins, and then trades spares while that shortens the wires. It writes
+   the assignment, with each new register's chain and position.
+4. It frees the taken spares from their ties, wires them, and moves each D
+   pin of the word register to its new cone. The old cones stay in place,
+   unloaded.
+5. It destroys the wires of every net whose pins changed, routes them
+   again, globally and in detail, and checks antennas.
+6. It writes the database, DEF, netlist and SPEF as the final stage does,
+   then reports timing and the quantizer's paths.
 
-The stage stops if synthesis adds a register other than these eight, or if
-a chain would exceed 450 flops. ``scripts/eco_count.py`` fails if more than
-250 cells are added or more than 1,200 are moved. Tap and fill cells are not
-counted, and a moved cell is a base cell whose location or orientation
-changed.
+The stage stops if synthesis adds a register other than these eight, if a
+cone needs a kind that no pool spare offers, or if any cell was added,
+removed, moved or resized. ``scripts/eco_count.py`` counts the same against
+the base DEF, and ``make spare-use-eco`` checks that the pool held 1.5 times
+each kind that the ECO took.
 
-.. list-table:: Figures of ECO run 02 (on the base of partition run 10)
+.. list-table:: Figures of the ECO on the base of partition run 11 (the flow's own timing)
    :header-rows: 1
 
    * - Figure
      - Value
      - Limit
-   * - Cells added
-     - 249 (241 logic cells and 8 registers)
-     - 250
-   * - Cells removed
-     - 10 inverters in front of the word flops
-     -
-   * - Cells moved
-     - 0
-     - 1,200
-   * - Chains that grew
-     - 3 to 434, 4 to 433, 9 to 438 flops
+   * - Spares taken
+     - 199 gates and 8 flops of the pool
+     - the pool's 429 cells
+   * - Cells added, removed, moved, resized
+     - 0, 0, 0, 0
+     - 0 (the requirement allows 250 added and 1,200 moved)
+   * - Scan chains
+     - unchanged, 434 and 435 flops
      - 450
    * - Held to word setup slack at SS
-     - +228.6 ps
+     - +193.0 ps
      - 250 ps (the flow's bound)
+   * - New registers at SS and FF
+     - +194.3 ps setup, +22.4 ps hold
+     - 0
    * - Quantizer's worst path at SS
-     - +201.4 ps (base +265.3 ps)
+     - +193.0 ps (base +273 ps)
      - 250 ps (the flow's bound)
+
+The quantizer's worst path misses the flow's 250 ps bound, which only keeps
+room for this change, and meets the clock.

@@ -588,33 +588,40 @@ own sake.
    * - Level
      - Estimate
      - Synthesized
-     - Placed, without tap and fill cells
+     - Placed, without tap, fill and spare cells
+     - Spare cells
      - SRAMs
    * - ``csir_part``, each of eight
      - 24,000
      - 30,244
-     - 33,989
+     - 34,088
+     - 622
      - 6
    * - ``csir_top``, its own cells
      - 16,000
-     - 25,441
-     - 42,611
+     - 25,233
+     - 42,737
+     - 435
      - 0
    * - Whole block
      - 208,000
-     - 267,393
-     - 314,523
+     - 267,185
+     - 315,441
+     - 5,411
      - 48
 
-The counts are those of the sign-off runs of ``make signoff`` at commits
-a33c29d and 6c65b8f, which gave the same counts. The partition synthesizes 26% over its estimate. Its five lanes take the
+The counts are those of the sign-off runs of ``make signoff`` at commit
+4e48f45 (release 1.1), with the spare cells counted apart (section Spare
+cells). Release 1.0 placed 33,989 and 42,611 cells.
+
+The partition synthesizes 26% over its estimate. Its five lanes take the
 plan's 2,200 cells each, but the rest of the back half (bank arbitration,
 working copy, power unit, readout port, broadcast of the new layer, copier and
 pass control) takes about 8,700 cells against the plan's 5,000 (run record
 01). Layout adds about 3,750 cells a partition, mostly hold buffers on scan
 inputs and repair buffers.
 
-The top synthesizes 59% over its estimate, mostly the reducer's pair sums
+The top synthesizes 58% over its estimate, mostly the reducer's pair sums
 and its two stored rows of 48 metrics with their read multiplexers, the
 decoder's scatter of up to 32 coefficients a layer, the readout buffer of
 eight 128-bit beats and the metric's two multipliers (run record 01).
@@ -624,6 +631,93 @@ reduction chain and the readout spine, which run 1.5 mm along the strip
 (about 12,000), hold buffers (about 2,400), the clock trunk, its trees and
 their balance (about 2,300), port buffers, the scan-enable tree and the
 lock-up latches. Run record csir_top-07 counts them by kind.
+
+Spare cells
+-----------
+
+Both levels carry spare cells from release 1.1 on, so that the rounding
+change and later fixes are metal-only changes: every cell stays where the
+base put it, and only wires and vias change. A spare is an ordinary cell of
+the kit whose inputs are tied low, whose output is open, and whose name
+begins with ``spare_``, so that a script finds it by name. The size tables
+count spares apart, since they serve later fixes and not the function.
+
+Kinds and counts
+~~~~~~~~~~~~~~~~
+
+Every spare is a regular-threshold cell of drive 1 or 2, because a fix must
+drive short local wires and the SLVT share is kept for timing. A group of 14
+cells holds what common fixes need: two inverters, a buffer, two-input NAND,
+NOR, AND, OR, XOR and XNOR, AOI21, OAI21, AOI22, OAI22 and one scan flop.
+
+The rounding change is synthesized onto the spare kinds alone (``INVx1``,
+``BUFx2``, ``NAND2x1``, ``NOR2x1``, ``AND2x2``, ``OR2x2``, ``XOR2x1``,
+``XNOR2x1``, ``AOI21x1``, ``OAI21x1``, ``AOI22x1``, ``OAI22x1``, ``AO21x1``,
+``AO22x1``, ``AO221x1``, ``AO32x1``, ``OR3x1``). On the base of release
+1.1 it maps to about 199 gates and 8 flops. The partition's pool holds at
+least 1.5 times each kind that the change needs. Its counts are 1.6 times
+the mapping at the time of planning, because each re-layout of the base
+moves the mapping by a few cells (the inverters that stand for inverted base
+signals, and the gates into which they merge).
+
+.. list-table:: Spare plan
+   :header-rows: 1
+
+   * - Level
+     - Array
+     - Pool
+     - Cells
+   * - ``csir_part``
+     - 11 groups on a 5 by 4 grid over the core (points that fall on rows)
+     - 90 ``INVx1``, 51 ``AO32x1``, 38 ``AO221x1``, 38 ``OR3x1``, 32 ``NOR2x1``,
+       27 ``AO21x1``, 24 ``AND2x2``, 8 ``OAI21x1``, 5 each of ``AO22x1``,
+       ``OR2x2``, ``XOR2x1`` and ``XNOR2x1``, 4 each of ``AOI21x1``,
+       ``AOI22x1``, ``OAI22x1`` and ``NAND2x1``, 8 ``BUFx2``, 12 scan flops,
+       split over the parts below with at least 5 of each kind in each part
+     - 622 with 39 tie cells: 154 in groups, 429 in the pool (99 and 330 in
+       its two parts); 2.1% of the 30,244 synthesized cells
+   * - ``csir_top``
+     - 29 groups: 3 by 3 over the west end, 2 by 2 over the east end, and one
+       in each band above and below each partition
+     - none
+     - 435 with 29 tie cells; 1.7% of the 25,441 synthesized cells
+
+Placement
+~~~~~~~~~
+
+Spares are added after global placement by the layout script, which finds
+their places by query: the group points on a grid over the core, and the
+pool among the quantizer's registers (``held_i``, ``held_q`` and ``word``).
+Where those registers lie in clusters more than 20 um apart along x, each
+cluster gets its share of the pool by its register count. On the base of
+release 1.1 this gives two parts: one beside the expander's write path,
+where lane 3 of the held values sits, and one beside the word register at
+the working copy's pin edge. Each group or part is laid into the rows of a
+square around its point, with its cells taking 35% of those rows, so that
+logic is placed among them. Rows end at the macros' halos, so no spare
+stands in a keep-out. The spares are then held while the logic is placed
+again around them, and are legalized with the rest.
+
+Each cluster of up to 16 spares shares one ``TIELOx1`` cell. Gates and tie
+cells are marked dont_touch, so that repair neither sizes nor buffers them.
+Spare flops are left free for the clock tree builder, which may size them.
+Each takes the clock of the nearest register whose clock runs free, the
+pool's flops too: a spare flop behind a closed clock gate would hold a state
+that no register of the RTL matches, and the sign-off's equivalence check
+cannot decide it (run record csir_part-11). A change that needs a gated
+register moves the spare flop's clock pin onto the gate's leaf, as the
+rounding ECO does. Every spare flop takes ``scan_en`` and is stitched into a
+scan chain with the other flops, so that the scan shift check flushes it.
+
+The spares cost the partition 66.6 um2 of cell area, 0.36 points of
+utilization (53.0% to 53.4% at the final stage, counting macros and taps),
+and the top 52.1 um2. Tied inputs and open outputs draw no switching power,
+so the partition's power moved from 59.58 to 59.56 mW. Hold buffers rose
+from 2,231 to 2,275 in the partition and from 2,018 to 2,195 at the top,
+mostly on the scan paths into and out of the spare flops. The partition's
+worst setup slack at sign-off went from +32.1 to +26.0 ps and its hold
+slack from +9.1 to +8.2 ps. The chains grew by one or two flops, to 434 and
+435 in the partition and 448 and 449 at the top.
 
 ECO revision: rounding quantizer
 --------------------------------
@@ -650,16 +744,20 @@ bottom, v = −1,024 gives floor(−1,020 / 8) = −128, so no lower clamp is
 needed. Bits v[1:0] never change the result.
 
 The base revision reads only v[10:3]. Synthesis drops registers and logic
-that nothing reads, so the routed base has no flop for bit 2 of the held
-values and no logic for v[2] in the expander (bit 7 + sh of w, chosen by the
-unit's shift). The ECO adds both back. The held values are ``held_i`` and
+that nothing reads, so the base has no flop for bit 2 of the held values and
+no logic for v[2] in the expander (bit 7 + sh of w, chosen by the unit's
+shift). The ECO adds both back. The held values are ``held_i`` and
 ``held_q``, four 11-bit values each, a shift register of four ports, so bit
-2 takes eight new flops and the expander's output one selection each for
-I and Q. The new flops are scan flops behind the held values' own clock
-gate, and join a chain of the partition that passes near them (chains hold
-at most 433 flops against the limit of 450). The norm reads the word
-register's output (``wc_wdata``), so it follows the rounded values with no
-change of its own.
+2 takes eight flops and the expander's output one selection each for I and
+Q. The norm reads the word register's output (``wc_wdata``), so it follows
+the rounded values with no change of its own.
+
+From release 1.1 the ECO is a metal-only change on the base's spare cells
+(section Spare cells). The patched RTL is synthesized with its logic mapped
+onto the spare kinds alone, the changed cones are taken from that netlist,
+and each of their gates is wired into an unused spare of its kind in the
+pool. The eight new flops are the pool's spare flops, which the base already
+clocks from the held values' clock gate and holds in its scan chains.
 
 .. list-table:: ECO of one partition
    :header-rows: 1
@@ -667,24 +765,24 @@ change of its own.
    * - Item
      - Plan
    * - Cells that change
-     - The cones of the 64 D inputs of ``u_builder.u_quantizer.word`` (in the base only inverters from the held registers), eight flops for bit 2 of the held values, and the expander's selection of v[2] for I and Q
-   * - Cells added
-     - About 190 for rounding (8 values of about 24 gates), 8 flops and about 25 for the two selections, so about 225 against the limit of 250. Tap and fill cells are not counted
-   * - Cells moved
-     - Expected below 300, against the limit of 1,200. A moved cell is a base instance, other than tap or fill, whose place or orientation differs between the base and the ECO layout
+     - The cones of the 64 D inputs of ``u_builder.u_quantizer.word``, eight flops for bit 2 of the held values, and the expander's selection of v[2] for I and Q
+   * - Cells taken
+     - About 199 spare gates and 8 spare flops of the pool, all of the kinds that the synthesis was allowed. No cell is added, removed, moved or resized. The base cells of the word register's old D cones stay in place, unloaded
+   * - Assignment
+     - Each new gate takes the unused pool spare of its kind nearest the middle of the pins it joins, in order of distance from placed pins. Gates then trade places with free spares and with each other while that shortens their wires. The script writes the assignment, with each new flop's chain and position
    * - Placement
-     - The room kept free around the quantizer (160 um2 free after placement, against about 30 um2 needed). Fill cells are removed before the new cells are placed, every unchanged cell is locked while they are legalized, and the rows are filled again
+     - Unchanged. The pool stands in parts among the quantizer's registers, every spare within 12 um of one
    * - Timing
-     - The held-to-word paths, with about 750 ps of setup slack, gain up to 9 gate levels in ripple form (about 180 ps at SS). The new held flops are timed like ``held_i[3]``, the quantizer's worst path (+270 ps), through one more selection
+     - The quantizer's paths keep at least 250 ps of setup slack in the base, so that the change's longer cones of drive-1 cells meet the clock with wires of up to about 12 um
    * - Scan and clock
-     - The eight new flops are clocked from the held values' clock gate and stitched into an existing chain, with the chain's length and order recorded
+     - Unchanged. The new flops are spare flops on the held values' clock gate, already in their chains
    * - Frozen
-     - Macros, outline, pins, supply grid, clock tree above the held values' gate, the other chains and the whole top. The top reads the ECO partition's views and GDS
+     - Every base layer: cells, taps and fill in their places with their masters, the clock tree, pins, ports and the outline. Only wires and vias change. The top reads the ECO partition's views and GDS
    * - Build
      - The RTL change is a patch in ``eco/`` that make applies to a copy of the RTL. The bench's expected values for the ECO come from the reference model's rounding switch, written by make into a copy. The frozen RTL and scripts stay as they are, so make still rebuilds the base
    * - Sign-off
-     - Both levels are signed off again in an ECO variant with the same limits. The partition's variant has a frozen table against the base layout with a reason for its exceptions, and the counts above as its own targets; the top's variant reads the base top's own files, so it is frozen by construction
+     - Both levels are signed off again in an ECO variant with the same limits. The partition's variant has a frozen table against the base layout that keeps the base layers, with 0 cells added, moved and removed as its goals (the requirement's limits are 250 added and 1,200 moved); the top's variant reads the base top's own files, so it is frozen by construction
    * - Proof
      - Equivalence of the ECO netlist with the patched RTL, with ``scan_en`` and ``test_mode`` at 0
    * - Hand-off
-     - GDS, abstracts, timing views, netlists, parasitics and constraints of both revisions, with the ECO script and its equivalence result
+     - GDS, abstracts, timing views, netlists, parasitics and constraints of both revisions, with the ECO's cones, its spare assignment and its equivalence result

@@ -133,6 +133,16 @@ apart. It is laid before global placement and put back in line after it.
 Repair would otherwise buffer the whole net as one tree and string the west
 synchronizer behind the east one.
 
+After the first global placement the script adds 29 groups of spare cells
+(specification, section Spare cells): a 3 by 3 grid over the west end, a 2
+by 2 grid over the east end, and one group above and one below each
+partition, in the middle of each band. Each group of 14 cells shares a tie
+cell and is laid into the rows of a 4 um square at 35% of the rows. The
+spares are held while the logic is placed again around them, and are
+legalized with the rest. Each group's scan flop takes the clock of the
+nearest register whose clock runs free and joins the chains, which then hold
+448 and 449 flops.
+
 Power grid
 ----------
 

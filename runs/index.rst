@@ -3,12 +3,12 @@ Runs
 
 One row per run that decided something. Slack figures are at the SS corner
 in ps; WNS and TNS are setup, hold is the worst hold slack at SS or FF. The
-record of each run is the file named in the first column. The picture
-``csir_part-layout.png`` is drawn by ``flow/image.tcl`` (``make
-part-pictures``, 900 pixels wide) from the final DEF of run 10;
+record of each run is the file named in the first column. The pictures
+``csir_part-layout.png`` (``make part-pictures``, 900 pixels wide),
 ``csir_top-layout.png`` and ``csir_top-west-layout.png`` (``make
-top-pictures``, 1,200 pixels wide) from the top's final DEF laid out on the
-views of run 10, as ``make signoff`` builds it at commit a33c29d. Figures of
+top-pictures``, 1,200 pixels wide) are drawn by ``flow/image.tcl`` from the
+final DEFs of ``make signoff`` at commit 4e48f45, which carry the spare
+cells. Figures of
 placement runs come from the layout tool's own timing with estimated
 parasitics; only rows marked "sign-off" come from the sign-off command.
 
@@ -335,3 +335,43 @@ parasitics; only rows marked "sign-off" come from the sign-off command.
      - 0
      - no judged marker (503 windows)
      - SIGNOFF PASS; release: SIGNOFF PASS
+   * - `11 <csir_part-11-spare-cells.rst>`_
+     - a4bd080
+     - csir_part
+     - spares, ECO on spares, flow
+     - +21.4 (flow, ECO)
+     - 0
+     - +8.3 (flow)
+     - 0
+     - 0 (router)
+     - ECO: 0 cells added, moved, removed, resized
+   * - `make signoff <make-signoff-4e48f45.rst>`_
+     - 4e48f45
+     - csir_part, base
+     - whole sign-off run
+     - +26.0 (sign-off)
+     - 0
+     - +8.2 (sign-off, FF)
+     - 0
+     - 0 (sample of 44 windows)
+     - SIGNOFF PASS
+   * - `make signoff <make-signoff-4e48f45.rst>`_
+     - 4e48f45
+     - csir_top, base
+     - whole sign-off run
+     - +10.1 (sign-off)
+     - 0
+     - +7.1 (sign-off, FF)
+     - 0
+     - no judged marker (503 windows)
+     - SIGNOFF PASS
+   * - `make signoff <make-signoff-4e48f45.rst>`_
+     - 4e48f45
+     - csir_part, ECO
+     - whole sign-off run
+     - not ended
+     - 0
+     - 
+     - 0
+     - 0 (sample of 44 windows)
+     - every check but equiv passed, equiv not ended; frozen: base layers kept

@@ -1,19 +1,19 @@
 name,figure,value
 csir_part-base,bench_readout_cycles,10
 csir_part-base,bench_report_cycles,973
-csir_part-base,cell_area_um2,5191.76
+csir_part-base,cell_area_um2,5260.62
 csir_part-base,core_area_um2,18417
 csir_part-base,die_area_um2,19633.8
 csir_part-base,excepted_endpoints,28
 csir_part-base,exceptions,4
-csir_part-base,hold_slack_ns,0.009108
+csir_part-base,hold_slack_ns,0.008153
 csir_part-base,max_delays_ns,10
 csir_part-base,period_ns,0.9042
-csir_part-base,power_mw,59.5832
-csir_part-base,setup_slack_ns,0.032128
+csir_part-base,power_mw,59.5617
+csir_part-base,setup_slack_ns,0.02596
 csir_part-base,synth_cells,30244
-csir_part-base,timed_endpoints,25694
-csir_part-base,wire_length_um,186268
+csir_part-base,timed_endpoints,25748
+csir_part-base,wire_length_um,187123
 csir_part-eco,bench_readout_cycles,10
 csir_part-eco,bench_report_cycles,973
 csir_part-eco,cell_area_um2,5216.96
@@ -31,19 +31,19 @@ csir_part-eco,timed_endpoints,25726
 csir_part-eco,wire_length_um,188618
 csir_top-base,bench_readout_cycles,10
 csir_top-base,bench_report_cycles,973
-csir_top-base,cell_area_um2,6547.06
+csir_top-base,cell_area_um2,6600.66
 csir_top-base,core_area_um2,237813
 csir_top-base,die_area_um2,245236
 csir_top-base,excepted_endpoints,2498
 csir_top-base,exceptions,20
-csir_top-base,hold_slack_ns,0.007732
+csir_top-base,hold_slack_ns,0.007099
 csir_top-base,max_delays_ns,10.9042
 csir_top-base,period_ns,0.9042
-csir_top-base,power_mw,490.127
-csir_top-base,setup_slack_ns,0.020556
-csir_top-base,synth_cells,25441
-csir_top-base,timed_endpoints,41799
-csir_top-base,wire_length_um,982791
+csir_top-base,power_mw,490.081
+csir_top-base,setup_slack_ns,0.010074
+csir_top-base,synth_cells,25233
+csir_top-base,timed_endpoints,41857
+csir_top-base,wire_length_um,980231
 csir_top-eco,bench_readout_cycles,10
 csir_top-eco,bench_report_cycles,973
 csir_top-eco,cell_area_um2,6547.06

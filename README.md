@@ -14,53 +14,51 @@ saturation instead of truncating.
 
 ## Status
 
-**Status: signed off, both levels and both revisions: release 1.0.** One
-`make signoff` on a clean checkout of commit 6c65b8f, on a machine with no
-earlier build results, rebuilt both levels of both revisions from the RTL to
-GDS, ran the sign-off command on each with `--record`, the project's own
-checks and the hand-off views. The four release runs (`signoff run ...
---release`, as `make release` runs them) followed on the same checkout,
-with the figures that it recorded:
+**Status: release 1.1, not complete.** Release 1.1 gives both levels
+spare cells and makes the rounding ECO a metal-only change on them
+(`doc/releases.rst` lists each release with its commit). One `make signoff`
+on a clean checkout of commit 4e48f45, with the locked limits beside it,
+rebuilt both levels of both revisions from the RTL to GDS, ran the sign-off
+command on each with `--record`, the project's own checks, the run reports
+and the hand-off views:
 
 | Level, revision | `make signoff` (`--record`) | Release run (`--release`) |
 |---|---|---|
-| `csir_part`, base | SIGNOFF PASS | SIGNOFF PASS (29 checks) |
-| `csir_top`, base | SIGNOFF PASS | SIGNOFF PASS (30 checks) |
-| `csir_part`, ECO | SIGNOFF PASS | SIGNOFF PASS (30 checks) |
-| `csir_top`, ECO | SIGNOFF PASS | SIGNOFF PASS (30 checks) |
+| `csir_part`, base | SIGNOFF PASS (28 checks passed) | not run yet |
+| `csir_top`, base | SIGNOFF PASS (29 checks passed) | not run yet |
+| `csir_part`, ECO | not reached | not run yet |
+| `csir_top`, ECO | not reached | not run yet |
 
-The own checks pass on both revisions (`runs/own-checks.txt`,
-`runs/flat-timing.txt`), and `make handoff` wrote the views of both
-revisions. Run record: `runs/make-signoff-6c65b8f.rst`; excerpts of the
-sign-off reports: `runs/*-signoff.txt`. The checkout was made without the
-copy of the locked limits that the sign-off command compares against, so
-the `lock` check of the first three `--record` runs had nothing to compare
-(N/A); it passed in the ECO top's run and in every release run, and
-`signoff lock` gave LOCK PASS on that checkout.
+Run record: `runs/make-signoff-4e48f45.rst`; excerpts of the sign-off
+reports: `runs/*-signoff.txt`; power by kind and the worst paths:
+`runs/power-breakdown.txt` and `runs/worst-paths.txt`. The release runs
+(`make release`) of 1.1 have not been run yet, so release 1.1 is not handed
+over. Release 1.0 (design commit 6c65b8f, records commit 8abb3e6) stays
+buildable from its commit and is the release in hand.
 
-The tag `v1.0` marks the commit that carries this status and these records.
-Its design, constraints, flow and scripts are those of commit 6c65b8f; the
-commits after it change documents, run records and
-`tools/eco_equivalence.txt` (the same verdict, with the new run's time
-stamps). `signoff/pending` is empty: no item of the sign-off is open. What
-remains open outside the sign-off is listed in `doc/integration.rst`
-(section "Figures and what they rest on") and below.
+Open, and not met in release 1.1:
+- Flat timing (own check): the base misses hold at FF by 2.1 ps, and the
+  ECO misses setup at SS by 11.2 ps and hold at FF by 2.0 ps, each on a port
+  path of the top's own logic (into the reducer and the readout
+  controller), timed from the flat run's port reference. The top's sign-off
+  passes these paths. Not mended in this build.
+- The ECO's equivalence proof (eqcheck, the ECO netlist against the patched
+  RTL, `scan_en` and `test_mode` at 0) ended INCONCLUSIVE (exit 2): the
+  search used up its budget. Release 1.0's proof of its ECO ended within a
+  minute. The sign-off's gate-level bench passed on the ECO netlist, the
+  directed case `quantizer_edges` included. `tools/eco_equivalence.txt`
+  still holds the verdict of release 1.0's ECO netlist.
+- `make handoff` stopped on the missing equivalence summary, so the hand-off
+  of 1.1 and its check that two builds give the same checksums were not
+  done. Two builds of one partition GDS did give the same checksum.
+- The ECO partition's sign-off run had passed every check but `equiv` (`frozen` with the base layers kept, `slack`, `gatesim`, `drc`, `lvs`, `ir`) when this was written, and its `equiv` had not ended; the ECO top's run did not start in this build.
+- The four release runs of 1.1 were not run.
 
-The previous `make signoff` (commit a33c29d, `runs/make-signoff-a33c29d.rst`)
-built the same layouts, byte for byte in DEF, and gave the same figures;
-there the base top's run failed on a stale pending row alone (the M4.S.2
-markers, fixed in partition run 10), which commit 0e50a8a removed.
-
-The RTL is frozen at commit 1fe291a (a later commit changed only assertion
-guards under `ifndef SYNTHESIS`, for a failing four-state run; the netlists
-did not change).
-
-Open, outside the sign-off command's checks:
+Open outside the sign-off command's checks, as in 1.0:
 - The memories have typical-only timing and power views; every figure that
   rests on them is an estimate (`doc/integration.rst`).
-- The partition's sign-off DRC samples 44 of its 216 windows a draw and the
-  top's 503 of 2512; four draws of the base partition have passed, and no
-  draw has covered every window.
+- The sign-off DRC samples windows a draw (partition 44 of 216, top 503 of
+  2512); no draw has covered every window.
 - The ECO's tie rule (ties round upward) is an assumption that the downlink
   weight team must confirm.
 
@@ -68,49 +66,58 @@ Open, outside the sign-off command's checks:
 
 | Target | Limit | Result | From |
 |---|---|---|---|
-| Bench, twelve runs, RTL and netlists | pass | pass at both levels and revisions | sign-off `bench`, `gatesim` |
+| Bench, twelve runs, RTL and netlists | pass | pass at both levels in both revisions, the ECO netlist's directed case quantizer_edges included | sign-off `bench`, `gatesim` |
 | `report_cycles` (workload) | at most 1,000 | 973 | sign-off `goals` |
 | `readout_cycles` (workload) | at most 14 | 10 | sign-off `goals` |
 | Line and branch coverage | 90% | 99.7% and 99.1% (top), 99.8% and 99.4% (partition) | sign-off `coverage` |
 | Mutants caught | 26 of 30, 14 of 20 | 29 of 30, 17 of 20 (top); 29 of 30, 18 of 20 (partition) | sign-off `mutants` |
-| Setup at SS, 0.9042 ns | 0 or more | +32.1 ps (partition), +20.6 ps (top); ECO: +32.1 ps (partition), +20.6 ps (top) | sign-off `slack` |
-| Hold at SS and FF | 0 or more | +9.1 ps (partition), +7.7 ps (top); ECO: +9.1 ps (partition), +7.7 ps (top) | sign-off `slack` |
-| Flat timing, both levels together | 0 or more | +8.6 ps and +8.8 ps (base), +19.3 ps and +8.8 ps (ECO), setup at SS and hold at FF | `make flat-timing`, `make eco-checks` |
-| Static drop, partition | 1.5% | 0.39% | sign-off `ir` |
-| Static drop, top | 1.5% | 0.895% and 0.838% (VDD, VSS); ECO: 0.894% and 0.836% | sign-off `ir` |
-| DRC and LVS | no class beyond a stock block's, clean | no judged marker at either level in either revision (partition 44 of 216 windows a draw, three more draws of the base pass; top 503 of 2512); LVS pass at both levels and revisions | sign-off `drc`, `lvs` |
+| Setup at SS, 0.9042 ns | 0 or more | +26.0 ps (partition), +10.1 ps (top); ECO: not reached (partition), not reached (top) | sign-off `slack` |
+| Hold at SS and FF | 0 or more | +8.2 ps (partition), +7.1 ps (top); ECO: not reached (partition), not reached (top) | sign-off `slack` |
+| Flat timing, both levels together | 0 or more | base: +11.5 ps setup at SS, −2.1 ps hold at FF (not met); ECO: −11.2 ps setup at SS, −2.0 ps hold at FF (not met); each on a port path of the top (run record) | `make flat-timing`, `make eco-checks` |
+| Static drop, partition | 1.5% | 0.39%; ECO: not reached | sign-off `ir` |
+| Static drop, top | 1.5% | 0.895% and 0.837% (VDD, VSS); ECO: not reached | sign-off `ir` |
+| DRC and LVS | no class beyond a stock block's, clean | no judged marker at either level (partition 44 of 216 windows, top 503 of 2512); LVS pass at both levels; ECO: not reached | sign-off `drc`, `lvs` |
 | Die area | 19,500 to 19,750 um2 (partition), 244,000 to 246,500 um2 (top) | 19,634 and 245,236 um2 | sign-off `goals` |
-| Quantizer stage slack at SS (base) | 250 ps or more | +265.3 ps | partition final report, run 10 |
-| ECO cells added, moved | at most 250, 1,200 | 249, 0 (10 removed) | sign-off `frozen`, `scripts/eco_count.py` |
-| ECO equivalence, scan held off | equivalent | EQUIVALENT (exit 0) | `tools/eco_equivalence.txt` |
-| Scan chains | at most 500 (plan 450) | 433 (partition), 438 (ECO partition), 448 (top), all shift | `make scan-sim`, `make eco-checks` |
-| SLVT share | at most 32% | 8.8% (partition), 17.4% (top) | `make vt-share` |
+| Quantizer stage slack at SS (base) | 250 ps or more | +262.8 ps | partition final report (flow) |
+| ECO cells added, moved (metal-only) | at most 250, 1,200; goal 0, 0 | 0 added, 0 moved, 0 removed in the flow; sign-off not reached | sign-off `frozen`, `scripts/eco_count.py` |
+| ECO equivalence, scan held off | equivalent | not proven: INCONCLUSIVE (exit 2), the search used up its share of the 3,600 s budget at 2,871 s (not met) | `make eco-equivalence` |
+| Spare cells | about 1.5 to 2% of each level | 622 (partition, 2.1% of its synthesized cells), 435 (top, 1.7%) | `make spare-use` |
+| ECO spares, pool against need | 1.5 times each kind | pass, the ECO took 199 gates and 8 flops of the pool, which holds 1.60 to 10 times each kind taken | `make spare-use-eco` |
+| Scan chains | at most 500 (plan 450) | 434 and 435 (partition, both revisions), 448 and 449 (top), all shift | `make scan-sim`, `make eco-checks` |
+| SLVT share | at most 32% | 7.3% (partition), 18.9% (top) | `make vt-share` |
 | No unknown control output after reset | none | none, both revisions | `make reset-check`, `make eco-checks` |
-| Power, func workload at TT | none set | 59.6 mW (partition), 59.5 mW (ECO partition), 490.1 mW (top with partitions), 489.4 mW (ECO top) | sign-off `power` |
+| Power, func workload at TT | none set | 59.56 mW (partition), not reached, 490.1 mW (top with partitions), not reached | sign-off `power` |
 
 All figures come from the runs of one `make signoff` on a clean checkout of
-commit 6c65b8f, recorded in `runs/signoff.csv` and excerpted in
-`runs/*-signoff.txt`, `runs/own-checks.txt` and `runs/flat-timing.txt`,
-unless the last column names another source. The previous `make signoff`
-(commit a33c29d) gave the same figures: `runs/signoff.csv` came out of this
-run unchanged. The layouts (DEF) are the same, byte for byte, as those that
-make builds from this commit in a working tree.
+commit 4e48f45, recorded in `runs/signoff.csv` and excerpted in `runs/`,
+unless the last column names another source.
+
+Utilization: the partition's floorplan check reads 52.0% at
+placement against the specification's 53%, which counts the cells that
+the clock tree and hold repair add later; the routed partition reads
+53.3% (cells, taps and macros over the core). The spares add
+66.6 um2 (0.36 points).
+
+Power: each figure is the sign-off's total for the `func` workload at TT.
+The sign-off adds the specification's per-macro figure (`power.macro_mw`)
+to each memory's own Liberty power, so the memories count with both; the
+locked limits take that sum on purpose for the static drop. For the base
+partition: 26.0 mW of `power.macro_mw` on the six memories, 21.9 mW of the memories' own Liberty power (banks 12.6, working copy 6.1, beam table 3.1), registers 4.7, combinational logic 4.9 and the clock network 2.1 mW, with 0.82 mW of leakage, 94% of it in the memories (`runs/power-breakdown.txt`). The top's figure holds
+the eight partitions' own totals.
 
 ## Size as placed
 
-| Level | Estimate | Synthesized | Placed, without taps and fill | SRAMs |
-|---|---|---|---|---|
-| `csir_part`, each of eight | 24,000 | 30,244 | 33,989 | 6 |
-| `csir_top`, its own cells | 16,000 | 25,441 | 42,611 | 0 |
-| Whole block | 208,000 | 267,393 | 314,523 | 48 |
+| Level | Estimate | Synthesized | Placed, without taps, fill and spares | Spares | SRAMs |
+|---|---|---|---|---|---|
+| `csir_part`, each of eight | 24,000 | 30,244 | 34,088 | 622 | 6 |
+| `csir_top`, its own cells | 16,000 | 25,233 | 42,737 | 435 | 0 |
+| Whole block | 208,000 | 267,185 | 315,441 | 5,411 | 48 |
 
 Counts of the base revision from the sign-off runs of `make signoff` at
-commit 6c65b8f (the same as at commit a33c29d). The top's synthesis reads the partition's timing view, so it
-moved from 25,242 to 25,441 cells with the partition's re-layout.
-
-Every function of the specification is present and no cell was added to
-reach a size; the specification's section "Size as placed" gives the
-reasons, and run records 01 and csir_top-07 the counts.
+commit 4e48f45 and from the final DEFs (`make spare-use`). Spares are
+counted apart: they serve later fixes, not the function. Every function of
+the specification is present and no cell was added to reach a size; the
+specification's section "Size as placed" gives the reasons.
 
 ## Revisions and the ECO
 
@@ -118,11 +125,14 @@ The ECO revision changes the quantizer of each partition (specification,
 "ECO revision: rounding quantizer"). Ties round upward; that tie rule is an
 assumption that the downlink weight team must confirm. The base revision's
 RTL and scripts stay as they are. The change is a patch,
-`eco/quantizer_rounding.patch`, that make applies to a copy of the RTL; the
-ECO stage on the routed partition is `flow/csir_part/eco.tcl` with
-`flow/eco.mk`; its equivalence result is `tools/eco_equivalence.txt`; its
-run record is `runs/csir_part-eco-01.rst`. The top is the same in both
-revisions and reads the ECO partition's views and GDS in the ECO revision.
+`eco/quantizer_rounding.patch`, that make applies to a copy of the RTL. From
+release 1.1 it is a metal-only change: the patched RTL is synthesized onto
+the spare kinds, and `flow/csir_part/eco.tcl` wires each new gate and
+register into a spare of the base partition's pool and routes the changed
+nets again, with every cell where the base put it. The assignment is
+written to `build/eco/csir_part/spare_assignment.txt`; run record
+`runs/csir_part-11-spare-cells.rst`. The top is the same in both revisions
+and reads the ECO partition's views and GDS in the ECO revision.
 
 ## Using the repository
 
