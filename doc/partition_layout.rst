@@ -181,6 +181,15 @@ apart along x. Each group and part is laid into the rows of a square around
 its point at 35% of the rows. The spares are then held in place while the
 logic is placed again around them, and are legalized with the rest. Every
 spare flop takes the clock of the nearest register whose clock runs free.
+The strip under the spine pins (region A, y above 100 um) holds almost no
+cells. Nothing blocks it: it has no blockage, region or halo, its rows run
+whole, and its rails, straps and vias are those of region A's densest bins.
+Global placement at a density of 0.62 leaves about 37% of the rows empty
+wherever no net pulls, and the only cells that the spine pins pull, the
+spine registers, feed the beam table's write port and sit at its east edge
+(x 20 to 40 um, y 70 to 100 um), while the spine nets cross the strip on
+M5. The grid's north row of spare groups lies along the strip's south edge.
+
 The quantizer's paths must keep 250 ps of setup slack at SS for the
 rounding change, so the layout times every path through a quantizer cell to
 654.2 ps (the period less 250 ps). This bound is the flow's own: the views
