@@ -225,7 +225,10 @@ What was not run or not met
   at FF −2.0 ps, on port paths of the top (above).
 - The ECO's own equivalence proof (eqcheck) ended INCONCLUSIVE (exit 2):
   the search used up its share of the 3,600 s budget at 2,871 s, with 36
-  registers of the reference left without a partner. Development runs with
+  registers of the reference left without a partner, among them bits 1 and
+  2 of the held values of lane 3 (``held_i[3]``, reference cell ``_6269_``):
+  bit 2 is one of the eight registers that the ECO takes from the spares,
+  and bit 1 has no register in either netlist. Development runs with
   the base synthesis's stages as hints, with the taken spare flops named as
   the RTL's registers, and with the unused spare gates left out of the
   netlist copy ended no sooner. The cause is not found.
