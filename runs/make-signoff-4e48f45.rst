@@ -238,3 +238,6 @@ What was not run or not met
 - The ECO partition's sign-off run had not ended, and the ECO top's had
   not started, when this record was written.
 - The release runs were not run.
+- ``runs/csir_top-eco-signoff.txt`` still holds release 1.0's excerpt, and
+  the ``csir_top-eco`` rows of ``runs/signoff.csv`` still hold 1.0's
+  figures, since the ECO top's run of this build did not run.
