@@ -92,7 +92,7 @@ SIM_RUN = $(SIM) sim -f $(1) --top $(2) --threads $(SIM_THREADS) $(3) > $(4) 2>&
 ECO_PART := build/eco/csir_part
 ECO_PART_RTL := $(patsubst rtl/%,build/eco/rtl/%,$(RTL_COMMON) $(RTL_PART))
 
-$(ECO_PART)/stamps/synth: private STAMP_SETTINGS = $(ECO_CELL_KINDS)
+$(ECO_PART)/stamps/synth: private STAMP_SETTINGS =
 $(ECO_PART)/stamps/synth: $(ECO_PART_RTL) constraints/csir_part/flow.sdc tools/synth.tcl $(SYNTH_LIBS) \
     $(MACRO_LIBS) FORCE
 	$(update_stamp)
@@ -102,8 +102,25 @@ $(ECO_PART)/1_synth.v $(ECO_PART)/1_synth.sdc &: $(ECO_PART)/stamps/synth
 	rm -rf $(ECO_PART)/stages
 	$(SYNTH) tools/synth.tcl top csir_part out $(ECO_PART) threads $(SYNTH_THREADS) \
 	  platform $(PLATFORM_DIR) libs '$(SYNTH_LIBS)' macro_libs '$(MACRO_LIBS)' box_libs '' \
+	  sdc constraints/csir_part/flow.sdc files '$(ECO_PART_RTL)' 2>&1 | tee $(ECO_PART)/logs/1_synth.log
+
+# The same RTL with its logic on the spare kinds alone, from which the ECO
+# takes its cones. The netlist above, whose logic is shaped like the base's,
+# is the one that the sign-off and the equivalence proof compare against.
+ECO_SPARE_SYNTH := $(ECO_PART)/spare_synth
+
+$(ECO_PART)/stamps/spare_synth: private STAMP_SETTINGS = $(ECO_CELL_KINDS)
+$(ECO_PART)/stamps/spare_synth: $(ECO_PART_RTL) constraints/csir_part/flow.sdc tools/synth.tcl $(SYNTH_LIBS) \
+    $(MACRO_LIBS) FORCE
+	$(update_stamp)
+
+$(ECO_SPARE_SYNTH)/1_synth.v: $(ECO_PART)/stamps/spare_synth
+	@mkdir -p $(ECO_SPARE_SYNTH)/logs
+	rm -rf $(ECO_SPARE_SYNTH)/stages
+	$(SYNTH) tools/synth.tcl top csir_part out $(ECO_SPARE_SYNTH) threads $(SYNTH_THREADS) \
+	  platform $(PLATFORM_DIR) libs '$(SYNTH_LIBS)' macro_libs '$(MACRO_LIBS)' box_libs '' \
 	  sdc constraints/csir_part/flow.sdc files '$(ECO_PART_RTL)' logic_cells '$(ECO_CELL_KINDS)' \
-	  2>&1 | tee $(ECO_PART)/logs/1_synth.log
+	  2>&1 | tee $(ECO_SPARE_SYNTH)/logs/1_synth.log
 
 # Equivalence of the ECO's routed netlist and the patched RTL, as for the
 # base, with test_mode held at 0 beside scan_en
@@ -179,5 +196,5 @@ eco-equivalence-record: $(ECO_EQUIVALENCE)
 	@sed -n -e 's/^netlist sha256: /netlist /p' -e 's/.*\] Verdict: \([^(]*(exit [0-9]*)\).*/verdict \1/p' $(ECO_EQUIVALENCE_RECORD)
 
 .PHONY: eco-synth eco-equivalence
-eco-synth: $(ECO_PART)/1_synth.v
+eco-synth: $(ECO_PART)/1_synth.v $(ECO_SPARE_SYNTH)/1_synth.v
 eco-equivalence: $(ECO_EQUIVALENCE)
