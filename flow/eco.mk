@@ -126,12 +126,12 @@ endef
 # Find the changed cones and the base signals they can reuse
 $(ECO_STAMPS)/cones: private STAMP_SETTINGS = $(ECO_DONT_USE) $(ECO_CELL_KINDS)
 $(ECO_STAMPS)/cones: private STAMP_FILES = $(ECO_BASE).v
-$(ECO_STAMPS)/cones: $(ECO_LAYOUT)/1_synth.v scripts/eco_cones.py FORCE
+$(ECO_STAMPS)/cones: $(ECO_SPARE_SYNTH)/1_synth.v scripts/eco_cones.py FORCE
 	$(eco_base_present)
 	$(update_stamp)
 
 $(ECO_LAYOUT)/eco_cones.tcl: $(ECO_STAMPS)/cones
-	$(PYTHON) scripts/eco_cones.py --base $(ECO_BASE).v --new $(ECO_LAYOUT)/1_synth.v \
+	$(PYTHON) scripts/eco_cones.py --base $(ECO_BASE).v --new $(ECO_SPARE_SYNTH)/1_synth.v \
 	  $(addprefix --lib ,$(SYNTH_LIBS) $(MACRO_LIBS)) --endpoint 'u_quantizer\.word\[' \
 	  $(foreach pattern,$(ECO_DONT_USE),--dont-use '$(pattern)') $(addprefix --only ,$(ECO_CELL_KINDS)) \
 	  --out $@ 2>&1 | tee $(ECO_LAYOUT)/eco_cones.log
