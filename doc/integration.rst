@@ -460,8 +460,8 @@ partition's power.
      - as in Clocks and resets
      - the top's Liberty views of release 1.0; not yet read again for 1.1
    * - ECO cells added, removed, moved, resized
-     - 0, 0, 0, 0 (207 spares of the pool taken)
-     - ``flow/csir_part/eco.tcl`` and ``scripts/eco_count.py`` in ``make signoff``, commit 4e48f45
+     - 0, 0, 0, 0 (207 spares of the pool taken), 392 nets rerouted
+     - the sign-off's ``frozen`` check of the ECO partition in ``make signoff``, commit 4e48f45
    * - ECO netlist against the patched RTL
      - not proven: the equivalence search of ``make eco-equivalence`` ended without an answer; the sign-off's gate-level bench passed on the ECO netlist
      - ``make signoff``, commit 4e48f45

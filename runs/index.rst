@@ -369,9 +369,9 @@ parasitics; only rows marked "sign-off" come from the sign-off command.
      - 4e48f45
      - csir_part, ECO
      - whole sign-off run
-     - not ended
+     - +26.0 (sign-off)
      - 0
-     - 
+     - +8.3 (sign-off, FF)
      - 0
      - 0 (sample of 44 windows)
-     - every check but equiv passed, equiv not ended; frozen: base layers kept
+     - SIGNOFF FAIL on equiv alone (against the spare-kind synthesis); frozen: base layers kept, 0 cells added or moved; equiv PASS after c86ebdd (--only)

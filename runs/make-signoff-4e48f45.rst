@@ -55,11 +55,11 @@ cores. A run of the project's CI on another clone shared the cores from
      - 20:50, 21:41
      - SIGNOFF PASS (29 checks)
    * - Sign-off, ``csir_part`` ECO
-     - 21:41, not ended when this record was written
-     - every check but ``equiv`` passed (``frozen`` with all seven items, ``gatesim`` with ``quantizer_edges``); ``equiv`` was still searching after 20 minutes
+     - 21:41, 22:07
+     - SIGNOFF FAIL: 28 checks passed, ``equiv`` failed (below)
    * - Sign-off, ``csir_top`` ECO
-     - not started
-     - not run in this build
+     - 22:07, not ended when this record was written
+     - see the excerpt ``csir_top-eco-signoff.txt``
 
 Sign-off figures
 ----------------
@@ -95,13 +95,24 @@ Sign-off figures
      - no judged marker in 44 of 216 windows
      - no judged marker in 503 of 2512 windows
 
-The ECO partition's run had passed every check but ``equiv`` when this record
-was written: ``frozen`` (base layers, placement, clock tree but the pool's
-spare flops, pins, pin order, outline and ports, 7 of 7 items), ``slack``,
-``gatesim`` (every bench run on the ECO netlist, ``quantizer_edges``
-included), ``drc`` (no judged marker in 44 windows), ``lvs``, ``power`` and
-``ir``. The sign-off's ``equiv``, which compares the ECO netlist with the
-ECO synthesis, had not ended after 20 minutes, where the base's took 4.
+The ECO partition's run passed 28 checks and failed ``equiv``. Its
+``frozen`` check kept every base layer, the placement, the clock tree (but
+the pool's spare flops), pins, pin order, outline and ports, with 0 cells
+added, moved, removed or resized and 392 nets rerouted. Setup +26.0 ps and
+hold +8.3 ps, as in the base; power 59.45 mW; drop 0.392%; ``gatesim`` ran
+every bench run on the ECO netlist, ``quantizer_edges`` included.
+
+``equiv`` compares the routed netlist with ``files.synth``, which was the
+ECO synthesis with its logic on the spare kinds. After 25 minutes it left
+122 registers undecided, all outside the quantizer (the first
+``u_builder.u_expander.x2_imag[0][11]``): their logic in that netlist is
+built of other cells than in the base, from which the routed netlist keeps
+it. Commit c86ebdd synthesizes the ECO twice, and the sign-off now compares
+against the synthesis shaped like the base's, while the cones still come
+from the spare-kind netlist. On the same ECO layout (rebuilt by make from
+the new commit, byte for byte the same DEF and netlist as the development
+build), ``signoff run ... -D variant=eco --only equiv`` passed in 49 s. A
+whole run of the ECO partition at that commit has not been made.
 
 Own checks
 ----------
@@ -235,9 +246,10 @@ What was not run or not met
 - The hand-off stopped on the missing equivalence summary, so its manifest
   and the test that two builds give the same checksums were not done for
   1.1.
-- The ECO partition's sign-off run had not ended, and the ECO top's had
-  not started, when this record was written.
+- The ECO partition's whole sign-off run failed on ``equiv`` (above); the
+  fix passed ``equiv`` alone, and a whole run with it is still to be made.
+- The ECO top's run had not ended when this record was written.
 - The release runs were not run.
-- ``runs/csir_top-eco-signoff.txt`` still holds release 1.0's excerpt, and
-  the ``csir_top-eco`` rows of ``runs/signoff.csv`` still hold 1.0's
-  figures, since the ECO top's run of this build did not run.
+- ``runs/csir_top-eco-signoff.txt`` is an excerpt of the ECO top's run in
+  progress, and the ``csir_top-eco`` rows of ``runs/signoff.csv`` still
+  hold 1.0's figures.

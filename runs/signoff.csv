@@ -16,19 +16,19 @@ csir_part-base,timed_endpoints,25748
 csir_part-base,wire_length_um,187123
 csir_part-eco,bench_readout_cycles,10
 csir_part-eco,bench_report_cycles,973
-csir_part-eco,cell_area_um2,5216.96
+csir_part-eco,cell_area_um2,5260.62
 csir_part-eco,core_area_um2,18417
 csir_part-eco,die_area_um2,19633.8
 csir_part-eco,excepted_endpoints,28
 csir_part-eco,exceptions,4
-csir_part-eco,hold_slack_ns,0.009108
+csir_part-eco,hold_slack_ns,0.008306
 csir_part-eco,max_delays_ns,10
 csir_part-eco,period_ns,0.9042
-csir_part-eco,power_mw,59.4936
-csir_part-eco,setup_slack_ns,0.032128
-csir_part-eco,synth_cells,30652
-csir_part-eco,timed_endpoints,25726
-csir_part-eco,wire_length_um,188618
+csir_part-eco,power_mw,59.4547
+csir_part-eco,setup_slack_ns,0.02596
+csir_part-eco,synth_cells,45185
+csir_part-eco,timed_endpoints,25764
+csir_part-eco,wire_length_um,188805
 csir_top-base,bench_readout_cycles,10
 csir_top-base,bench_report_cycles,973
 csir_top-base,cell_area_um2,6600.66

@@ -26,8 +26,8 @@ and the hand-off views:
 |---|---|---|
 | `csir_part`, base | SIGNOFF PASS (28 checks passed) | not run yet |
 | `csir_top`, base | SIGNOFF PASS (29 checks passed) | not run yet |
-| `csir_part`, ECO | not reached | not run yet |
-| `csir_top`, ECO | not reached | not run yet |
+| `csir_part`, ECO | SIGNOFF FAIL on `equiv` alone (28 checks passed); `equiv` PASS on the same layout after commit c86ebdd (`--only`) | not run yet |
+| `csir_top`, ECO | not ended when this was written | not run yet |
 
 Run record: `runs/make-signoff-4e48f45.rst`; excerpts of the sign-off
 reports: `runs/*-signoff.txt`; power by kind and the worst paths:
@@ -37,21 +37,27 @@ over. Release 1.0 (design commit 6c65b8f, records commit 8abb3e6) stays
 buildable from its commit and is the release in hand.
 
 Open, and not met in release 1.1:
+- The ECO partition's whole sign-off run failed on `equiv` alone: it
+  compared the routed netlist with the ECO synthesis whose logic was mapped
+  onto the spare kinds, and left 122 expander registers undecided. Commit
+  c86ebdd compares against a synthesis shaped like the base's; on the same
+  layout `equiv` then passed in 49 s (`--only`). A whole run at that commit
+  is still to be made. Its other 28 checks passed, `frozen` with the base
+  layers kept and 0 cells added, moved, removed or resized.
+- The ECO top's sign-off run had not ended when this was written (excerpt
+  in `runs/csir_top-eco-signoff.txt`).
 - Flat timing (own check): the base misses hold at FF by 2.1 ps, and the
   ECO misses setup at SS by 11.2 ps and hold at FF by 2.0 ps, each on a port
   path of the top's own logic (into the reducer and the readout
   controller), timed from the flat run's port reference. The top's sign-off
   passes these paths. Not mended in this build.
 - The ECO's equivalence proof (eqcheck, the ECO netlist against the patched
-  RTL, `scan_en` and `test_mode` at 0) ended INCONCLUSIVE (exit 2): the
-  search used up its budget. Release 1.0's proof of its ECO ended within a
-  minute. The sign-off's gate-level bench passed on the ECO netlist, the
-  directed case `quantizer_edges` included. `tools/eco_equivalence.txt`
+  RTL, `scan_en` and `test_mode` at 0) ended INCONCLUSIVE (exit 2) in
+  `make signoff`: the search used up its budget. `tools/eco_equivalence.txt`
   still holds the verdict of release 1.0's ECO netlist.
 - `make handoff` stopped on the missing equivalence summary, so the hand-off
   of 1.1 and its check that two builds give the same checksums were not
   done. Two builds of one partition GDS did give the same checksum.
-- The ECO partition's sign-off run had passed every check but `equiv` (`frozen` with the base layers kept, `slack`, `gatesim`, `drc`, `lvs`, `ir`) when this was written, and its `equiv` had not ended; the ECO top's run did not start in this build.
 - The four release runs of 1.1 were not run.
 
 Open outside the sign-off command's checks, as in 1.0:
@@ -71,22 +77,22 @@ Open outside the sign-off command's checks, as in 1.0:
 | `readout_cycles` (workload) | at most 14 | 10 | sign-off `goals` |
 | Line and branch coverage | 90% | 99.7% and 99.1% (top), 99.8% and 99.4% (partition) | sign-off `coverage` |
 | Mutants caught | 26 of 30, 14 of 20 | 29 of 30, 17 of 20 (top); 29 of 30, 18 of 20 (partition) | sign-off `mutants` |
-| Setup at SS, 0.9042 ns | 0 or more | +26.0 ps (partition), +10.1 ps (top); ECO: not reached (partition), not reached (top) | sign-off `slack` |
-| Hold at SS and FF | 0 or more | +8.2 ps (partition), +7.1 ps (top); ECO: not reached (partition), not reached (top) | sign-off `slack` |
+| Setup at SS, 0.9042 ns | 0 or more | +26.0 ps (partition), +10.1 ps (top); ECO: +26.0 ps (partition), not ended (top) | sign-off `slack` |
+| Hold at SS and FF | 0 or more | +8.2 ps (partition), +7.1 ps (top); ECO: +8.3 ps (partition), not ended (top) | sign-off `slack` |
 | Flat timing, both levels together | 0 or more | base: +11.5 ps setup at SS, −2.1 ps hold at FF (not met); ECO: −11.2 ps setup at SS, −2.0 ps hold at FF (not met); each on a port path of the top (run record) | `make flat-timing`, `make eco-checks` |
-| Static drop, partition | 1.5% | 0.39%; ECO: not reached | sign-off `ir` |
-| Static drop, top | 1.5% | 0.895% and 0.837% (VDD, VSS); ECO: not reached | sign-off `ir` |
-| DRC and LVS | no class beyond a stock block's, clean | no judged marker at either level (partition 44 of 216 windows, top 503 of 2512); LVS pass at both levels; ECO: not reached | sign-off `drc`, `lvs` |
+| Static drop, partition | 1.5% | 0.39%; ECO: 0.39% | sign-off `ir` |
+| Static drop, top | 1.5% | 0.895% and 0.837% (VDD, VSS); ECO: not ended | sign-off `ir` |
+| DRC and LVS | no class beyond a stock block's, clean | no judged marker at either level (partition 44 of 216 windows, top 503 of 2512); LVS pass at both levels; ECO: partition no judged marker in 44 windows and LVS pass, top not ended | sign-off `drc`, `lvs` |
 | Die area | 19,500 to 19,750 um2 (partition), 244,000 to 246,500 um2 (top) | 19,634 and 245,236 um2 | sign-off `goals` |
 | Quantizer stage slack at SS (base) | 250 ps or more | +262.8 ps | partition final report (flow) |
-| ECO cells added, moved (metal-only) | at most 250, 1,200; goal 0, 0 | 0 added, 0 moved, 0 removed in the flow; sign-off not reached | sign-off `frozen`, `scripts/eco_count.py` |
+| ECO cells added, moved (metal-only) | at most 250, 1,200; goal 0, 0 | 0 added, 0 moved, 0 removed, 0 resized; frozen keeps the base layers (pass) | sign-off `frozen`, `scripts/eco_count.py` |
 | ECO equivalence, scan held off | equivalent | not proven: INCONCLUSIVE (exit 2), the search used up its share of the 3,600 s budget at 2,871 s (not met) | `make eco-equivalence` |
 | Spare cells | about 1.5 to 2% of each level | 622 (partition, 2.1% of its synthesized cells), 435 (top, 1.7%) | `make spare-use` |
 | ECO spares, pool against need | 1.5 times each kind | pass, the ECO took 199 gates and 8 flops of the pool, which holds 1.60 to 10 times each kind taken | `make spare-use-eco` |
 | Scan chains | at most 500 (plan 450) | 434 and 435 (partition, both revisions), 448 and 449 (top), all shift | `make scan-sim`, `make eco-checks` |
 | SLVT share | at most 32% | 7.3% (partition), 18.9% (top) | `make vt-share` |
 | No unknown control output after reset | none | none, both revisions | `make reset-check`, `make eco-checks` |
-| Power, func workload at TT | none set | 59.56 mW (partition), not reached, 490.1 mW (top with partitions), not reached | sign-off `power` |
+| Power, func workload at TT | none set | 59.56 mW (partition), 59.45 mW (ECO partition), 490.1 mW (top with partitions), ECO top not ended | sign-off `power` |
 
 All figures come from the runs of one `make signoff` on a clean checkout of
 commit 4e48f45, recorded in `runs/signoff.csv` and excerpted in `runs/`,
