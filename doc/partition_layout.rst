@@ -412,8 +412,8 @@ never build or write them, so you must build the base partition first.
      - runs ``quantizer_edges`` on the base RTL with the values of truncation
      - ``bench_base/``
    * - ``make eco-synth``
-     - synthesizes the patched RTL with its logic on the spare kinds alone
-     - ``csir_part/1_synth.v``
+     - synthesizes the patched RTL twice: as the base is, for the sign-off and the proof, and with its logic on the spare kinds alone, for the cones
+     - ``csir_part/1_synth.v``, ``csir_part/spare_synth/1_synth.v``
    * - ``make part-eco``
      - wires the changed cones into the base's spare cells (``flow/csir_part/eco.tcl``)
      - ``csir_part/6_final.odb``, ``.def``, ``.v``, the three SPEF files, ``spare_assignment.txt``, ``6_eco.log``

@@ -756,7 +756,8 @@ From release 1.1 the ECO is a metal-only change on the base's spare cells
 (section Spare cells). The patched RTL is synthesized with its logic mapped
 onto the spare kinds alone, the changed cones are taken from that netlist,
 and each of their gates is wired into an unused spare of its kind in the
-pool. The eight new flops are the pool's spare flops, which the base already
+pool. A second synthesis of the patched RTL, shaped like the base's, is the
+netlist that the sign-off compares the routed ECO with. The eight new flops are the pool's spare flops, which the base already
 clocks from the held values' clock gate and holds in its scan chains.
 
 .. list-table:: ECO of one partition
