@@ -242,7 +242,9 @@ What was not run or not met
   and bit 1 has no register in either netlist. Development runs with
   the base synthesis's stages as hints, with the taken spare flops named as
   the RTL's registers, and with the unused spare gates left out of the
-  netlist copy ended no sooner. The cause is not found.
+  netlist copy ended no sooner. A rerun after commit c86ebdd, with its
+  synthesis shaped like the base's as hints, also ended INCONCLUSIVE, at
+  3,001 s. The cause is not found.
 - The hand-off stopped on the missing equivalence summary, so its manifest
   and the test that two builds give the same checksums were not done for
   1.1.
