@@ -250,7 +250,7 @@ What was not run or not met
   1.1.
 - The ECO partition's whole sign-off run failed on ``equiv`` (above); the
   fix passed ``equiv`` alone, and a whole run with it is still to be made.
-- The ECO top's run had not ended when this record was written.
+- The ECO top's run had passed 26 checks and was in its drc check when this record was written (23:16 UTC); its verdict is not known.
 - The release runs were not run.
 - ``runs/csir_top-eco-signoff.txt`` is an excerpt of the ECO top's run in
   progress, and the ``csir_top-eco`` rows of ``runs/signoff.csv`` still
