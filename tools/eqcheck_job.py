@@ -19,6 +19,38 @@ def drop_outputs(text, names):
     return head + body
 
 
+def register_names(path):
+    """The spare flops that hold registers, from a spare assignment."""
+    names = {}
+    for number, line in enumerate(pathlib.Path(path).read_text().splitlines(), 1):
+        fields = line.split()
+        if not fields or fields[0].startswith("#") or fields[0] == "gate":
+            continue
+        if fields[0] != "register" or len(fields) < 3:
+            raise SystemExit("eqcheck_job: %s:%d: not a register or gate line: %s" % (path, number, line))
+        names[fields[2]] = fields[1]
+    if not names:
+        raise SystemExit("eqcheck_job: %s names no register" % path)
+    return names
+
+
+def rename_registers(text, names):
+    """Give each spare flop that holds a register the register's name.
+
+    Only the instance name changes: its cell, pins and nets stay. The proof
+    pairs registers by name before it searches, and a spare's own name says
+    nothing of the register that it holds."""
+    for spare, register in sorted(names.items()):
+        pattern = r"^(\s*\S+\s+)%s(\s*\()" % re.escape(spare)
+        text, count = re.subn(pattern, lambda match: "%s\\%s %s" % (match.group(1), register, match.group(2)),
+                              text, flags=re.M)
+        if count != 1:
+            raise SystemExit("eqcheck_job: spare %s is instantiated %d times in the netlist, not once"
+                             % (spare, count))
+        print("eqcheck_job: %s named %s in the proof's copy" % (spare, register))
+    return text
+
+
 def quoted(items):
     return "[" + ", ".join("'%s'" % item for item in items) + "]"
 
@@ -37,13 +69,17 @@ def main():
     parser.add_argument("--remove-port", action="append", default=[])
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--budget", type=int, default=7200)
+    parser.add_argument("--registers", help="spare assignment: name the spare flops after the registers they hold")
     parser.add_argument("--hints", action="append", default=[],
                         help="hint folders under the job's in/, in/stages if none is given")
     args = parser.parse_args()
 
     out = pathlib.Path(args.out)
     netlist = pathlib.Path(args.netlist).read_text()
-    (out / "in" / "net.v").write_text(drop_outputs(netlist, args.remove_port))
+    netlist = drop_outputs(netlist, args.remove_port)
+    if args.registers:
+        netlist = rename_registers(netlist, register_names(args.registers))
+    (out / "in" / "net.v").write_text(netlist)
     print("eqcheck_job: netlist copy without %s" % ", ".join(args.remove_port or ["nothing"]))
 
     # An x of the reference may take any value where the RTL leaves one open,

@@ -123,11 +123,16 @@ $(ECO_SPARE_SYNTH)/1_synth.v: $(ECO_PART)/stamps/spare_synth
 	  2>&1 | tee $(ECO_SPARE_SYNTH)/logs/1_synth.log
 
 # Equivalence of the ECO's routed netlist and the patched RTL, as for the
-# base, with test_mode held at 0 beside scan_en
+# base, with test_mode held at 0 beside scan_en. The proof pairs registers by
+# name before it searches: with the eight new registers under their spares'
+# names it found no relation in 3,000 s, twice; with the spares named after
+# the registers that they hold (in its copy of the netlist alone) it proved
+# the netlist in about three minutes. Its hints are the ECO synthesis'
+# stages; the base's stages number the reference's cells otherwise.
 ECO_EQUIV := $(ECO_PART)/equiv_final
 
 $(ECO_PART)/stamps/equiv_final: private STAMP_SETTINGS =
-$(ECO_PART)/stamps/equiv_final: $(ECO_PART)/6_final.v $(ECO_PART_RTL) tools/eqcheck_job.py $(SYNTH_LIBS) \
+$(ECO_PART)/stamps/equiv_final: $(ECO_PART)/6_final.v $(ECO_PART)/spare_assignment.txt $(ECO_PART_RTL) tools/eqcheck_job.py $(SYNTH_LIBS) \
     $(MACRO_LIBS) FORCE
 	$(update_stamp)
 
@@ -137,9 +142,8 @@ $(ECO_EQUIV)/passed: $(ECO_PART)/stamps/equiv_final
 	  --findings $(ECO_EQUIV)/ref.findings -o $(ECO_EQUIV)/in/ref.v $(ECO_PART_RTL) \
 	  2>&1 | tee $(ECO_EQUIV)/ref.log
 	cp -r $(ECO_PART)/stages $(ECO_EQUIV)/in/stages
-	cp -r build/csir_part/stages $(ECO_EQUIV)/in/base_stages
 	python3 tools/eqcheck_job.py --netlist $(ECO_PART)/6_final.v --findings $(ECO_EQUIV)/ref.findings \
-	  --hints stages --hints base_stages \
+	  --registers $(ECO_PART)/spare_assignment.txt --hints stages \
 	  --out $(ECO_EQUIV) --top csir_part \
 	  --remove-port scan_out --clock core_clk --constant scan_en=0 --constant test_mode=0 \
 	  --reset core_rst_n=0 --reset-cycles 3 \
@@ -158,6 +162,8 @@ $(ECO_EQUIVALENCE): $(ECO_EQUIV)/passed
 	{ echo "Equivalence of $(ECO_PART)/6_final.v with the patched RTL"; \
 	  echo "command: make eco-equivalence (eqcheck --config job.yaml in $(ECO_EQUIV))"; \
 	  echo "netlist sha256: $$(sha256sum $(ECO_PART)/6_final.v | cut -d' ' -f1)"; \
+	  echo "the proof's copy of the netlist gives the $$(grep -c '^register ' $(ECO_PART)/spare_assignment.txt)" \
+	    "spare flops that hold registers the registers' names (spare_assignment.txt); cells and nets unchanged"; \
 	  echo; grep -E 'generated-by|outputs|difference|Verdict' $(ECO_EQUIV)/eqcheck.log; } > $@
 	$(call record_outputs,$(ECO_PART)/stamps/equiv_final,$@)
 	cat $@
