@@ -55,6 +55,24 @@ if {[llength $instances] != 8} {
   stop "expected 8 partition instances, found [llength $instances]"
 }
 
+# Read the parasitics of the top and of each partition instance
+proc read_parasitics {} {
+  global top_spef part_spef instances
+  read_spef $top_spef
+  foreach cell $instances {
+    read_spef -path [get_full_name $cell] $part_spef
+  }
+  step "read $top_spef, and $part_spef for [llength $instances] instances"
+}
+
+# The port budgets count from the mean clock arrival at the registers, which
+# the constraints find when they are read. Read the wires first, as the
+# sign-off does, so that the mean and the register taken as reference are
+# those of the routed tree; without them the reference was a register whose
+# wired arrival lay up to 12 ps from the mean (release 1.1, SS). Read them again after the
+# constraints, whose loads are timed only with a new read.
+read_parasitics
+
 # Constrain the mode, with the tree's latency where there is a tree
 if {$clocks eq "propagated"} {
   set ::clock_tree_built 1
@@ -65,13 +83,20 @@ if {$clocks eq "propagated"} {
 } else {
   puts "NOTE: clocks are ideal, as the stage has no clock tree"
 }
-
-# Read the parasitics of the top and of each partition instance
-read_spef $top_spef
-foreach cell $instances {
-  read_spef -path [get_full_name $cell] $part_spef
+read_parasitics
+foreach name {core apb} {
+  if {[info exists ::$name]} {
+    set words [lmap word [set ::$name] {
+      if {[string match -* $word] || [catch {get_full_name $word} full]} {
+        if {[string match -* $word] || [catch {get_name $word} full]} {
+          set full $word
+        }
+      }
+      set full
+    }]
+    step "port reference of $name: $words"
+  }
 }
-step "read $top_spef, and $part_spef for [llength $instances] instances"
 with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
 set lines [split [string trim $annotation] "\n"]
 step "parasitics: [string trim [lindex $lines 0]]"

@@ -34,22 +34,36 @@ set core [at_mean_arrival core_clk]
 set apb [at_mean_arrival apb_clk]
 
 proc port_budget {clock max patterns args} {
+    port_budget_with_margin $clock $max 0 0 $patterns {*}$args
+}
+
+# Layout only: a budget tightened by a setup and a hold margin. The layout
+# sees the top with the partitions as views, so its mean clock arrival is
+# that of the top's own registers. Flat timing counts the same budgets from
+# the mean over every register of the block, the partitions' included, and
+# there a port path of the top's own logic (precoder_tready into the readout
+# controller) kept only 1.2 ps of setup at SS, and metric_tready 8.1 ps of
+# hold at FF, in the build of release 1.1's first make signoff. The
+# sign-off's constraints keep the plain budgets.
+proc port_budget_with_margin {clock max setup hold patterns args} {
     foreach direction {input output} {
         set ports [get_ports $patterns -filter "direction == $direction"]
         if {[llength $ports] == 0} continue
-        set_${direction}_delay {*}$clock -max $max {*}$args $ports
-        set_${direction}_delay {*}$clock -min 0 {*}$args $ports
+        set_${direction}_delay {*}$clock -max [expr {$max + $setup}] {*}$args $ports
+        set_${direction}_delay {*}$clock -min [expr {-$hold}] {*}$args $ports
     }
 }
+set port_setup_margin 20
+set port_hold_margin 10
 
 # Report stream
-port_budget $core 380 report_*
+port_budget_with_margin $core 380 $port_setup_margin $port_hold_margin report_*
 
 # Readout requests and precoders
-port_budget $core 400 {request_* precoder_*}
+port_budget_with_margin $core 400 $port_setup_margin $port_hold_margin {request_* precoder_*}
 
 # Pair metrics
-port_budget $core 470 metric_*
+port_budget_with_margin $core 470 $port_setup_margin $port_hold_margin metric_*
 
 # APB
 port_budget $apb 4500 apb_p*
