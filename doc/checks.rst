@@ -152,6 +152,17 @@ clocks. One session runs for each corner and mode:
      - ``func``, ``shift``
      - hold
 
+The port budgets count from the mean clock arrival at the registers, which
+the constraints find as they are read. Each session therefore reads the
+parasitics before the constraints, as the sign-off does, and again after
+them (a load set later is timed only after a new read), and logs the
+register taken as reference. Read the other way round, the reference was a
+register whose routed arrival lay about 12 ps from the mean at SS. Here the
+mean is taken over every register of the block, the partitions' included;
+the top's own sign-off sees only the top's registers, and the top's layout
+keeps a margin for the difference ("Layout of csir_top", section "Clock
+tree").
+
 Each session reports the worst setup and hold slack, the worst paths, and
 the worst paths that enter or leave a partition, in
 ``build/checks/flat/CORNER-MODE.txt``. It fails on any negative slack. It

@@ -424,7 +424,7 @@ never build or write them, so you must build the base partition first.
      - counts the cells added, removed and moved against the base DEF
      - ``csir_part/eco_count.txt``
    * - ``make eco-equivalence``
-     - proves the ECO netlist equal to the patched RTL
+     - proves the ECO netlist equal to the patched RTL, ``scan_en`` and ``test_mode`` at 0; the proof's copy of the netlist names the eight spare flops that hold registers after those registers (from ``spare_assignment.txt``), since the proof pairs registers by name before it searches
      - ``csir_part/equiv_final/``, ``csir_part/eco_equivalence.txt``
    * - ``make eco-equivalence-record``
      - copies the summary of the proof into the checkout and tells whether the verdict changed

@@ -287,6 +287,18 @@ trunk and the trees are therefore SLVT, which saves about a sixth of the
 latency at SS. Ports pay the most, because their budgets count from one
 reference register, which may stand at the other end of the strip.
 
+The layout's constraints (``constraints/csir_top/flow.sdc``) tighten the
+core clock's data port budgets by 20 ps for setup and 10 ps for hold; the
+sign-off's constraints keep the plain budgets. The layout sees the
+partitions as views, so its mean clock arrival is that of the top's own
+registers, while flat timing counts the same budgets from the mean over
+every register of the block, the partitions' included. Without the margin,
+flat timing of release 1.1's first build kept only 1.2 ps of setup at SS on
+``precoder_tready`` into the readout controller (0.7 ps in the ECO
+revision). With it, a top laid out at commit 7c5f9ca kept 19.9 ps there,
+and 8.1 ps of hold at FF, and its flow final report read +12.9 ps setup and
++6.2 ps hold (against +11.1 and +6.8 ps without).
+
 Routing and final files
 -----------------------
 
