@@ -151,8 +151,9 @@ $(ECO_EQUIV)/passed: $(ECO_PART)/stamps/equiv_final
 	cd $$(realpath $(ECO_EQUIV)) && $(EQUIV) --config job.yaml 2>&1 | tee eqcheck.log
 	touch $@
 
-# Keep the verdict's lines with the command that gave them. The build's
-# summary is what the hand-off reads. The committed copy in tools/ changes
+# Keep the verdict's lines with the command that gave them, without the
+# log's time stamps, so that two builds of one commit hand off the same
+# bytes. The build's summary is what the hand-off reads. The committed copy in tools/ changes
 # only through make eco-equivalence-record, so that a build leaves the
 # checkout clean.
 ECO_EQUIVALENCE := $(ECO_PART)/eco_equivalence.txt
@@ -164,7 +165,8 @@ $(ECO_EQUIVALENCE): $(ECO_EQUIV)/passed
 	  echo "netlist sha256: $$(sha256sum $(ECO_PART)/6_final.v | cut -d' ' -f1)"; \
 	  echo "the proof's copy of the netlist gives the $$(grep -c '^register ' $(ECO_PART)/spare_assignment.txt)" \
 	    "spare flops that hold registers the registers' names (spare_assignment.txt); cells and nets unchanged"; \
-	  echo; grep -E 'generated-by|outputs|difference|Verdict' $(ECO_EQUIV)/eqcheck.log; } > $@
+	  echo; grep -E 'generated-by|outputs|difference|Verdict' $(ECO_EQUIV)/eqcheck.log \
+	    | $(call equivalence_lines,); } > $@
 	$(call record_outputs,$(ECO_PART)/stamps/equiv_final,$@)
 	cat $@
 
