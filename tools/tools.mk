@@ -132,7 +132,8 @@ $(ECO_SPARE_SYNTH)/1_synth.v: $(ECO_PART)/stamps/spare_synth
 ECO_EQUIV := $(ECO_PART)/equiv_final
 
 $(ECO_PART)/stamps/equiv_final: private STAMP_SETTINGS =
-$(ECO_PART)/stamps/equiv_final: $(ECO_PART)/6_final.v $(ECO_PART)/spare_assignment.txt $(ECO_PART_RTL) tools/eqcheck_job.py $(SYNTH_LIBS) \
+$(ECO_PART)/stamps/equiv_final: $(ECO_PART)/6_final.v $(ECO_PART)/spare_assignment.txt $(ECO_PART)/1_synth.v \
+    $(ECO_PART_RTL) tools/eqcheck_job.py $(SYNTH_LIBS) \
     $(MACRO_LIBS) FORCE
 	$(update_stamp)
 
