@@ -207,4 +207,7 @@ $(ECO_TOP)/6_final.gds: $(ECO_STAMPS)/top_gds
 
 .PHONY: top-eco-gds eco-layout
 top-eco-gds: $(ECO_TOP)/6_final.gds
-eco-layout: part-eco part-eco-gds part-eco-views eco-count top-eco-gds
+# The ECO layout takes its cones from the synthesis on the spare kinds; the
+# sign-off compares it with the synthesis shaped like the base's, which no
+# layout stage reads, so eco-synth builds both.
+eco-layout: part-eco part-eco-gds part-eco-views eco-count top-eco-gds eco-synth
