@@ -70,7 +70,7 @@ report_worst_slack -min
 global_route -start_incremental
 restitch_by_clock_net $scan_first $scan_chains
 flow_step "design repair"
-repair_design
+repair_design -slew_margin $slew_margin
 flow_step "setup repair"
 repair_timing -setup -setup_margin $setup_margin
 flow_step "hold repair"

@@ -91,6 +91,13 @@ set hold_margin 8
 set routed_setup_margin 10
 set routed_hold_margin 6
 
+# Keep 10% of each slew limit in hand in the design repairs after the tree
+# and on extracted wires. On a net of 133 um that a setup repair had
+# rebuffered, sign-off's extraction read 343 ps of slew at SS against the
+# limit of 320 ps, where the flow's own read under the limit (release 1.1,
+# the top laid out at commit 1b73e3d).
+set slew_margin 10
+
 # Give the cuts the resistance that the technology LEF leaves out, before
 # extraction
 proc apply_cut_resistance {} {
