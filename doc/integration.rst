@@ -107,17 +107,19 @@ them goes through synchronizers inside the block.
      - 904.2 ps (1105.92 MHz)
      - 10 ns
      - 27 ps and 8 ps (300 ps and 8 ps in shift)
-     - 745.2, 598.1, 522.7 ps
+     - 736.1, 580.5, 503.1 ps
    * - ``apb_clk``
      - 10 ns (100 MHz)
      - 10 ns
      - 300 ps and 8 ps
-     - 59.7, 46.9, 39.9 ps
+     - 59.1, 46.3, 39.1 ps
 
 The insertion delays are the late clock tree paths of the top's Liberty
-views for a 40 ps edge at the pin. The early paths are 666.7, 538.5 and
-461.8 ps for ``core_clk``. They follow the top's layout, so take them from
-the views that you are handed. Clock the SoC registers that talk to the
+views for a 40 ps edge at the pin (``max_clock_tree_path``, interpolated in
+its table), as ``make signoff`` at commit dfc6cfb wrote them for release
+1.1. The early paths are 647.8, 527.7 and 461.6 ps for ``core_clk``. The
+ECO revision's views give the same figures within 0.1 ps. They follow the
+top's layout, so take them from the views that you are handed. Clock the SoC registers that talk to the
 block in step with this delay, or time the interface with the views, which
 carry it.
 
@@ -313,7 +315,7 @@ rounding change into spare cells that the base already holds, so every
 cell, tap and fill cell stands in the same place with the same master, and
 only wires and vias differ. The sign-off's frozen check of the ECO
 partition compares it with the base layout and keeps the base layers, the
-clock tree, placement, pins and outline (its frozen check passed all seven items in the ECO partition's sign-off run of ``make signoff`` at commit 4e48f45). The top's own
+clock tree, placement, pins and outline (its frozen check passed all eight items in the ECO partition's sign-off run of ``make signoff`` at commit dfc6cfb). The top's own
 layout is the same file in both revisions.
 
 Ties round upward for both signs. This tie rule is an assumption of the
@@ -428,43 +430,43 @@ partition's power.
      - From
    * - Setup slack at SS, partition
      - +26.0 ps (base), estimate
-     - sign-off of the partition in ``make signoff``, commit 4e48f45
+     - sign-off of the partition in ``make signoff``, commit dfc6cfb
    * - Hold slack at SS and FF, partition
      - +8.2 ps (base), estimate
-     - sign-off of the partition in ``make signoff``, commit 4e48f45
+     - sign-off of the partition in ``make signoff``, commit dfc6cfb
    * - Setup slack at SS, top
-     - +10.1 ps (base)
-     - sign-off of the top in ``make signoff``, commit 4e48f45
+     - +23.3 ps (base)
+     - sign-off of the top in ``make signoff``, commit dfc6cfb
    * - Hold slack at FF, top
-     - +7.1 ps (base)
-     - sign-off of the top in ``make signoff``, commit 4e48f45
+     - +8.1 ps (base)
+     - sign-off of the top in ``make signoff``, commit dfc6cfb
    * - Setup at SS and hold at FF, both levels read flat
-     - +11.5 ps and −2.1 ps (base), −11.2 ps and −2.0 ps (ECO), estimate; the negative figures are misses on port paths of the top, timed from the flat run's port reference
-     - ``make flat-timing`` and ``make eco-checks`` at commit 77c340b on the build of ``make signoff``, commit 4e48f45 (``runs/flat-timing.txt``)
+     - +13.8 ps and +8.1 ps (base), +16.5 ps and +8.2 ps (ECO), estimate
+     - ``make flat-timing`` and ``make eco-checks`` in ``make signoff``, commit dfc6cfb (``runs/flat-timing.txt``)
    * - Power, partition
      - 59.6 mW at TT (base), estimate
-     - sign-off of the partition in ``make signoff``, commit 4e48f45
+     - sign-off of the partition in ``make signoff``, commit dfc6cfb
    * - Power, top with its partitions
-     - 490.1 mW (base) at TT, estimate
-     - sign-off of the top in ``make signoff``, commit 4e48f45
+     - 490.0 mW (base) at TT, estimate
+     - sign-off of the top in ``make signoff``, commit dfc6cfb
    * - Static drop, partition
      - 0.39% (base), estimate
-     - sign-off of the partition in ``make signoff``, commit 4e48f45
+     - sign-off of the partition in ``make signoff``, commit dfc6cfb
    * - Static drop, top
      - 0.895% on VDD and 0.837% on VSS (base), estimate
-     - sign-off of the top in ``make signoff``, commit 4e48f45
+     - sign-off of the top in ``make signoff``, commit dfc6cfb
    * - Scan chain lengths, both revisions
      - 434 or 435 (partition), 448 or 449 (top), and 81 on ``apb_clk``
-     - ``make scan-sim`` on the final netlists in ``make signoff``, commit 4e48f45
+     - ``make scan-sim`` on the final netlists in ``make signoff``, commit dfc6cfb
    * - Clock insertion delays
      - as in Clocks and resets
-     - the top's Liberty views of release 1.0; not yet read again for 1.1
+     - the top's Liberty views written by ``make signoff``, commit dfc6cfb
    * - ECO cells added, removed, moved, resized
      - 0, 0, 0, 0 (207 spares of the pool taken), 392 nets rerouted
-     - the sign-off's ``frozen`` check of the ECO partition in ``make signoff``, commit 4e48f45
+     - the sign-off's ``frozen`` check of the ECO partition in ``make signoff``, commit dfc6cfb
    * - ECO netlist against the patched RTL
-     - not proven: the equivalence search of ``make eco-equivalence`` ended without an answer; the sign-off's gate-level bench passed on the ECO netlist
-     - ``make signoff``, commit 4e48f45
+     - EQUIVALENT (eqcheck, ``scan_en`` and ``test_mode`` at 0), on a copy of the netlist whose eight spare flops that hold registers carry those registers' names; the sign-off's gate-level bench passed on the ECO netlist
+     - ``make eco-equivalence`` in ``make signoff``, commit dfc6cfb
    * - ECO setup at SS, quantizer's worst path
      - +193.0 ps (base +262.8 ps)
      - the layout tool's own timing, run record csir_part-11

@@ -599,19 +599,19 @@ own sake.
      - 6
    * - ``csir_top``, its own cells
      - 16,000
-     - 25,233
-     - 42,737
+     - 25,456
+     - 42,604
      - 435
      - 0
    * - Whole block
      - 208,000
-     - 267,185
-     - 315,441
+     - 267,408
+     - 315,308
      - 5,411
      - 48
 
 The counts are those of the sign-off runs of ``make signoff`` at commit
-4e48f45 (release 1.1), with the spare cells counted apart (section Spare
+dfc6cfb (release 1.1), with the spare cells counted apart (section Spare
 cells). Release 1.0 placed 33,989 and 42,611 cells.
 
 The partition synthesizes 26% over its estimate. Its five lanes take the
@@ -621,7 +621,7 @@ pass control) takes about 8,700 cells against the plan's 5,000 (run record
 01). Layout adds about 3,750 cells a partition, mostly hold buffers on scan
 inputs and repair buffers.
 
-The top synthesizes 58% over its estimate, mostly the reducer's pair sums
+The top synthesizes 59% over its estimate, mostly the reducer's pair sums
 and its two stored rows of 48 metrics with their read multiplexers, the
 decoder's scatter of up to 32 coefficients a layer, the readout buffer of
 eight 128-bit beats and the metric's two multipliers (run record 01).
