@@ -20,11 +20,11 @@ clone and run ``make signoff``, then ``make release`` and ``make handoff``.
      - 8abb3e6
      - ``runs/make-signoff-6c65b8f.rst``
      - SIGNOFF PASS at both levels in both revisions, in ``make signoff`` and in the four release runs
-   * - 1.1, not complete
-     - 4e48f45 (77c340b mends a fault of the flat timing script)
+   * - 1.1
+     - dfc6cfb
      - the commit that adds the record
-     - ``runs/make-signoff-4e48f45.rst``
-     - SIGNOFF PASS for the base revision at both levels; the ECO revision's runs, the flat timing, the ECO's equivalence proof, the hand-off and the release runs are open (README, Status)
+     - ``runs/make-signoff-dfc6cfb.rst`` (earlier, incomplete: ``runs/make-signoff-4e48f45.rst``)
+     - SIGNOFF PASS at both levels in both revisions in ``make signoff``; release runs: ``csir_part`` base and ECO SIGNOFF PASS, ``csir_top`` base and ECO not run yet
 
 Release 1.0
 -----------
@@ -58,5 +58,17 @@ Changes against 1.0:
 - The run records carry a power breakdown (``make power-breakdown``) and the
   five worst setup and hold paths of each sign-off run and of flat timing
   (``make worst-paths``).
+- The ECO revision is synthesized twice: as the base is, for the sign-off
+  and the equivalence proof, and on the spare kinds, for the cones.
+- The ECO's equivalence proof names the spare flops that hold the new
+  registers after those registers in its copy of the netlist, and proves
+  the ECO netlist EQUIVALENT; its summary carries no time stamps.
+- Flat timing reads the wires before the constraints, as the sign-off does,
+  so that its port reference is the routed tree's mean clock arrival.
+- The top's layout constraints keep 20 ps of setup and 10 ps of hold margin
+  on its core-clock port budgets, for the flat run's reference, and its
+  design repairs keep 10% of each slew limit in hand (run record
+  ``csir_top-09-port-margin-and-slew.rst``). The sign-off's constraints are
+  those of 1.0.
 
 The outlines, pins, macros and supply grids of both levels are those of 1.0.

@@ -7,7 +7,7 @@ record of each run is the file named in the first column. The pictures
 ``csir_part-layout.png`` (``make part-pictures``, 900 pixels wide),
 ``csir_top-layout.png`` and ``csir_top-west-layout.png`` (``make
 top-pictures``, 1,200 pixels wide) are drawn by ``flow/image.tcl`` from the
-final DEFs of ``make signoff`` at commit 4e48f45, which carry the spare
+final DEFs of ``make signoff`` at commit dfc6cfb, which carry the spare
 cells. Figures of
 placement runs come from the layout tool's own timing with estimated
 parasitics; only rows marked "sign-off" come from the sign-off command.
@@ -375,3 +375,53 @@ parasitics; only rows marked "sign-off" come from the sign-off command.
      - 0
      - 0 (sample of 44 windows)
      - SIGNOFF FAIL on equiv alone (against the spare-kind synthesis); frozen: base layers kept, 0 cells added or moved; equiv PASS after c86ebdd (--only)
+   * - `09 <csir_top-09-port-margin-and-slew.rst>`_
+     - dfc6cfb
+     - csir_top
+     - layout, sign-off electrical and slack (--only)
+     - +23.3 (sign-off)
+     - 0
+     - +8.1 (sign-off, FF)
+     - 0
+     - not run
+     - electrical 13 of 13 (1b73e3d: 2 pins over the slew limit); flat +19.9 setup, +8.1 hold at 7c5f9ca
+   * - `make signoff <make-signoff-dfc6cfb.rst>`_
+     - dfc6cfb
+     - csir_part, base
+     - whole sign-off run
+     - +26.0 (sign-off)
+     - 0
+     - +8.2 (sign-off, FF)
+     - 0
+     - 0 (sample of 44 windows)
+     - SIGNOFF PASS; release: SIGNOFF PASS (29 checks passed, record 17 of 17)
+   * - `make signoff <make-signoff-dfc6cfb.rst>`_
+     - dfc6cfb
+     - csir_top, base
+     - whole sign-off run
+     - +23.3 (sign-off)
+     - 0
+     - +8.1 (sign-off, FF)
+     - 0
+     - no judged marker (503 windows)
+     - SIGNOFF PASS; release: not run yet
+   * - `make signoff <make-signoff-dfc6cfb.rst>`_
+     - dfc6cfb
+     - csir_part, ECO
+     - whole sign-off run
+     - +26.0 (sign-off)
+     - 0
+     - +8.3 (sign-off, FF)
+     - 0
+     - 0 (sample of 44 windows)
+     - SIGNOFF PASS; frozen: base layers kept, 0 cells added, moved, removed; release: SIGNOFF PASS (30 checks passed, record 17 of 17)
+   * - `make signoff <make-signoff-dfc6cfb.rst>`_
+     - dfc6cfb
+     - csir_top, ECO
+     - whole sign-off run
+     - +23.3 (sign-off)
+     - 0
+     - +8.1 (sign-off, FF)
+     - 0
+     - no judged marker (503 windows)
+     - SIGNOFF PASS; release: not run yet

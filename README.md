@@ -14,51 +14,32 @@ saturation instead of truncating.
 
 ## Status
 
-**Status: release 1.1, not complete.** Release 1.1 gives both levels
+**Status: release 1.1, signed off in make signoff at both levels in both revisions; two of the four release runs made.** Release 1.1 gives both levels
 spare cells and makes the rounding ECO a metal-only change on them
 (`doc/releases.rst` lists each release with its commit). One `make signoff`
-on a clean checkout of commit 4e48f45, with the locked limits beside it,
+on a clean checkout of commit dfc6cfb, with the locked limits beside it,
 rebuilt both levels of both revisions from the RTL to GDS, ran the sign-off
-command on each with `--record`, the project's own checks, the run reports
-and the hand-off views:
+command on each with `--record`, the project's own checks, the ECO's
+equivalence proof, the run reports and the hand-off:
 
 | Level, revision | `make signoff` (`--record`) | Release run (`--release`) |
 |---|---|---|
-| `csir_part`, base | SIGNOFF PASS (28 checks passed) | not run yet |
+| `csir_part`, base | SIGNOFF PASS (28 checks passed) | SIGNOFF PASS (29 checks passed, record 17 of 17) |
 | `csir_top`, base | SIGNOFF PASS (29 checks passed) | not run yet |
-| `csir_part`, ECO | SIGNOFF FAIL on `equiv` alone (28 checks passed); `equiv` PASS on the same layout after commit c86ebdd (`--only`) | not run yet |
-| `csir_top`, ECO | not ended when this was written | not run yet |
+| `csir_part`, ECO | SIGNOFF PASS (29 checks passed; `frozen` keeps the base layers) | SIGNOFF PASS (30 checks passed, record 17 of 17) |
+| `csir_top`, ECO | SIGNOFF PASS (29 checks passed) | not run yet |
 
-Run record: `runs/make-signoff-4e48f45.rst`; excerpts of the sign-off
-reports: `runs/*-signoff.txt`; power by kind and the worst paths:
-`runs/power-breakdown.txt` and `runs/worst-paths.txt`. The release runs
-(`make release`) of 1.1 have not been run yet, so release 1.1 is not handed
-over. Release 1.0 (design commit 6c65b8f, records commit 8abb3e6) stays
-buildable from its commit and is the release in hand.
+The hand-off (`make handoff`) holds 44 files with a manifest free of
+warnings, and a second build of the same commit in another clone gave a
+byte-identical manifest (`runs/handoff-manifest.txt`). Run record:
+`runs/make-signoff-dfc6cfb.rst`; excerpts of the sign-off reports:
+`runs/*-signoff.txt`; own checks: `runs/own-checks.txt` and
+`runs/flat-timing.txt`; power by kind and the worst paths:
+`runs/power-breakdown.txt` and `runs/worst-paths.txt`. Release 1.0 (design
+commit 6c65b8f, records commit 8abb3e6) stays buildable from its commit.
 
 Open, and not met in release 1.1:
-- The ECO partition's whole sign-off run failed on `equiv` alone: it
-  compared the routed netlist with the ECO synthesis whose logic was mapped
-  onto the spare kinds, and left 122 expander registers undecided. Commit
-  c86ebdd compares against a synthesis shaped like the base's; on the same
-  layout `equiv` then passed in 49 s (`--only`). A whole run at that commit
-  is still to be made. Its other 28 checks passed, `frozen` with the base
-  layers kept and 0 cells added, moved, removed or resized.
-- The ECO top's sign-off run had not ended when this was written (excerpt
-  in `runs/csir_top-eco-signoff.txt`).
-- Flat timing (own check): the base misses hold at FF by 2.1 ps, and the
-  ECO misses setup at SS by 11.2 ps and hold at FF by 2.0 ps, each on a port
-  path of the top's own logic (into the reducer and the readout
-  controller), timed from the flat run's port reference. The top's sign-off
-  passes these paths. Not mended in this build.
-- The ECO's equivalence proof (eqcheck, the ECO netlist against the patched
-  RTL, `scan_en` and `test_mode` at 0) ended INCONCLUSIVE (exit 2) in
-  `make signoff`: the search used up its budget. `tools/eco_equivalence.txt`
-  still holds the verdict of release 1.0's ECO netlist.
-- `make handoff` stopped on the missing equivalence summary, so the hand-off
-  of 1.1 and its check that two builds give the same checksums were not
-  done. Two builds of one partition GDS did give the same checksum.
-- The four release runs of 1.1 were not run.
+- The release runs of the top in both revisions (`signoff run signoff/csir_top.toml ... --release`, about an hour each) have not been run on this checkout; the two partition runs passed. Release 1.1 is handed over once they pass.
 
 Open outside the sign-off command's checks, as in 1.0:
 - The memories have typical-only timing and power views; every figure that
@@ -67,6 +48,10 @@ Open outside the sign-off command's checks, as in 1.0:
   2512); no draw has covered every window.
 - The ECO's tie rule (ties round upward) is an assumption that the downlink
   weight team must confirm.
+- The ECO's proof (eqcheck) runs on a copy of the netlist in which the eight
+  spare flops that hold the new registers carry those registers' names
+  (cells and nets unchanged); with the spares' own names it found no answer
+  in 3,000 s.
 
 ## Targets and results
 
@@ -77,25 +62,26 @@ Open outside the sign-off command's checks, as in 1.0:
 | `readout_cycles` (workload) | at most 14 | 10 | sign-off `goals` |
 | Line and branch coverage | 90% | 99.7% and 99.1% (top), 99.8% and 99.4% (partition) | sign-off `coverage` |
 | Mutants caught | 26 of 30, 14 of 20 | 29 of 30, 17 of 20 (top); 29 of 30, 18 of 20 (partition) | sign-off `mutants` |
-| Setup at SS, 0.9042 ns | 0 or more | +26.0 ps (partition), +10.1 ps (top); ECO: +26.0 ps (partition), not ended (top) | sign-off `slack` |
-| Hold at SS and FF | 0 or more | +8.2 ps (partition), +7.1 ps (top); ECO: +8.3 ps (partition), not ended (top) | sign-off `slack` |
-| Flat timing, both levels together | 0 or more | base: +11.5 ps setup at SS, −2.1 ps hold at FF (not met); ECO: −11.2 ps setup at SS, −2.0 ps hold at FF (not met); each on a port path of the top (run record) | `make flat-timing`, `make eco-checks` |
-| Static drop, partition | 1.5% | 0.39%; ECO: 0.39% | sign-off `ir` |
-| Static drop, top | 1.5% | 0.895% and 0.837% (VDD, VSS); ECO: not ended | sign-off `ir` |
-| DRC and LVS | no class beyond a stock block's, clean | no judged marker at either level (partition 44 of 216 windows, top 503 of 2512); LVS pass at both levels; ECO: partition no judged marker in 44 windows and LVS pass, top not ended | sign-off `drc`, `lvs` |
+| Setup at SS, 0.9042 ns | 0 or more | +26.0 ps (partition), +23.3 ps (top); ECO: +26.0 ps (partition), +23.3 ps (top) | sign-off `slack` |
+| Hold at SS and FF | 0 or more | +8.2 ps (partition), +8.1 ps (top); ECO: +8.3 ps (partition), +8.1 ps (top) | sign-off `slack` |
+| Flat timing, both levels together | 0 or more | base: +13.8 ps setup at SS, +8.1 ps hold at FF; ECO: +16.5 ps and +8.2 ps | `make flat-timing`, `make eco-checks` |
+| Static drop, partition | 1.5% | 0.39% (VDD 0.390%, VSS 0.392%); ECO: the same | sign-off `ir` |
+| Static drop, top | 1.5% | 0.895% and 0.837% (VDD, VSS); ECO: 0.893%, 0.836% | sign-off `ir` |
+| DRC and LVS | no class beyond a stock block's, clean | no judged marker at either level (partition 44 of 216 windows, top 503 of 2512); LVS pass at both levels; ECO: partition the same, top no judged marker in 503 of 2512 windows and LVS pass | sign-off `drc`, `lvs` |
 | Die area | 19,500 to 19,750 um2 (partition), 244,000 to 246,500 um2 (top) | 19,634 and 245,236 um2 | sign-off `goals` |
 | Quantizer stage slack at SS (base) | 250 ps or more | +262.8 ps | partition final report (flow) |
-| ECO cells added, moved (metal-only) | at most 250, 1,200; goal 0, 0 | 0 added, 0 moved, 0 removed, 0 resized; frozen keeps the base layers (pass) | sign-off `frozen`, `scripts/eco_count.py` |
-| ECO equivalence, scan held off | equivalent | not proven: INCONCLUSIVE (exit 2), the search used up its share of the 3,600 s budget at 2,871 s (not met) | `make eco-equivalence` |
+| ECO cells added, moved (metal-only) | at most 250, 1,200; goal 0, 0 | 0 added, 0 moved, 0 removed, 0 resized, 392 nets rerouted; frozen keeps the base layers (pass) | sign-off `frozen`, `scripts/eco_count.py` |
+| ECO equivalence, scan held off | equivalent | EQUIVALENT (exit 0), 28.7 s of search | `make eco-equivalence` |
 | Spare cells | about 1.5 to 2% of each level | 622 (partition, 2.1% of its synthesized cells), 435 (top, 1.7%) | `make spare-use` |
 | ECO spares, pool against need | 1.5 times each kind | pass, the ECO took 199 gates and 8 flops of the pool, which holds 1.60 to 10 times each kind taken | `make spare-use-eco` |
 | Scan chains | at most 500 (plan 450) | 434 and 435 (partition, both revisions), 448 and 449 (top), all shift | `make scan-sim`, `make eco-checks` |
-| SLVT share | at most 32% | 7.3% (partition), 18.9% (top) | `make vt-share` |
+| SLVT share | at most 32% | 7.3% (partition), 18.1% (top) | `make vt-share` |
 | No unknown control output after reset | none | none, both revisions | `make reset-check`, `make eco-checks` |
-| Power, func workload at TT | none set | 59.56 mW (partition), 59.45 mW (ECO partition), 490.1 mW (top with partitions), ECO top not ended | sign-off `power` |
+| Hand-off repeats | same checksums from two builds, no warning | 44 files, 0 warnings, byte-identical manifests | `make handoff` in two clones |
+| Power, func workload at TT | none set | 59.56 mW (partition), 59.45 mW (ECO partition), 490.0 mW (top with partitions), 489.17 mW (ECO top) | sign-off `power` |
 
 All figures come from the runs of one `make signoff` on a clean checkout of
-commit 4e48f45, recorded in `runs/signoff.csv` and excerpted in `runs/`,
+commit dfc6cfb, recorded in `runs/signoff.csv` and excerpted in `runs/`,
 unless the last column names another source.
 
 Utilization: the partition's floorplan check reads 52.0% at
@@ -116,11 +102,11 @@ the eight partitions' own totals.
 | Level | Estimate | Synthesized | Placed, without taps, fill and spares | Spares | SRAMs |
 |---|---|---|---|---|---|
 | `csir_part`, each of eight | 24,000 | 30,244 | 34,088 | 622 | 6 |
-| `csir_top`, its own cells | 16,000 | 25,233 | 42,737 | 435 | 0 |
-| Whole block | 208,000 | 267,185 | 315,441 | 5,411 | 48 |
+| `csir_top`, its own cells | 16,000 | 25,456 | 42,604 | 435 | 0 |
+| Whole block | 208,000 | 267,408 | 315,308 | 5,411 | 48 |
 
 Counts of the base revision from the sign-off runs of `make signoff` at
-commit 4e48f45 and from the final DEFs (`make spare-use`). Spares are
+commit dfc6cfb and from the final DEFs (`make spare-use`). Spares are
 counted apart: they serve later fixes, not the function. Every function of
 the specification is present and no cell was added to reach a size; the
 specification's section "Size as placed" gives the reasons.
