@@ -9,7 +9,7 @@ equivalence proof, the hand-off and the run reports. A second clone of the
 same commit rebuilt the layouts, the ECO and the hand-off without the
 sign-off runs, to compare the hand-off's checksums.
 
-Two earlier attempts of this session were stopped, and each fault mended at
+Two earlier attempts, at other commits, were stopped, and each fault mended at
 its cause before the next:
 
 - commit 8929545: the ECO's proof stopped at once (``cp: cannot stat
