@@ -24,7 +24,7 @@ clone and run ``make signoff``, then ``make release`` and ``make handoff``.
      - dfc6cfb
      - the commit that adds the record
      - ``runs/make-signoff-dfc6cfb.rst`` (earlier, incomplete: ``runs/make-signoff-4e48f45.rst``)
-     - SIGNOFF PASS at both levels in both revisions in ``make signoff``; release runs: ``csir_part`` base and ECO SIGNOFF PASS, ``csir_top`` base and ECO not run yet
+     - SIGNOFF PASS at both levels in both revisions, in ``make signoff`` and in the four release runs (``runs/release-runs-dfc6cfb.txt``)
 
 Release 1.0
 -----------

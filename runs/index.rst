@@ -404,7 +404,7 @@ parasitics; only rows marked "sign-off" come from the sign-off command.
      - +8.1 (sign-off, FF)
      - 0
      - no judged marker (503 windows)
-     - SIGNOFF PASS; release: not run yet
+     - SIGNOFF PASS; release: SIGNOFF PASS (30 checks passed, record 17 of 17)
    * - `make signoff <make-signoff-dfc6cfb.rst>`_
      - dfc6cfb
      - csir_part, ECO
@@ -424,4 +424,4 @@ parasitics; only rows marked "sign-off" come from the sign-off command.
      - +8.1 (sign-off, FF)
      - 0
      - no judged marker (503 windows)
-     - SIGNOFF PASS; release: not run yet
+     - SIGNOFF PASS; release: SIGNOFF PASS (30 checks passed, record 17 of 17)

@@ -240,9 +240,25 @@ Power by kind and worst paths
 ``power-breakdown.txt`` and ``worst-paths.txt`` (``make power-breakdown``,
 ``make worst-paths``) come from this build's sign-off tables. The partition's worst setup paths lie in the correlator lanes (+26.0 to +29.4 ps) and its worst hold paths in the correlator and the expander (+8.2 to +9.8 ps), in both revisions. The top's worst setup paths are its port paths from ``precoder_tready`` and ``metric_tready`` (+23.3 to +26.1 ps), its worst hold paths lie in a south spine stage and the reducer (+8.1 to +8.4 ps). The ECO top's power is 489.17 mW: the eight ECO partitions' 59.45 mW each, and the top's own cells as in the base.
 
+Release runs
+------------
+
+After ``make signoff``, the four release runs (``signoff run
+signoff/LEVEL.toml -D variant=VARIANT --release -j 15``, the commands of
+``make release``) ran one at a time on the same checkout and build:
+
+- ``csir_part`` base: SIGNOFF PASS (29 checks passed, record 17 of 17)
+- ``csir_part`` ECO: SIGNOFF PASS (30 checks passed, record 17 of 17)
+- ``csir_top`` base: SIGNOFF PASS (30 checks passed, record 17 of 17)
+- ``csir_top`` ECO: SIGNOFF PASS (30 checks passed, record 17 of 17)
+
+Each record check compared the run's 17 figures with ``runs/signoff.csv``.
+The top's levels check passed in both revisions; at the partition it does
+not apply. The top's runs took about 50 minutes each, about half
+of it in DRC. Excerpts: ``release-runs-dfc6cfb.txt``.
+
 What was not run or not met
 ---------------------------
 
-- The release runs of the top, base and ECO (``signoff run signoff/csir_top.toml [-D variant=eco] --release``), were not run: at about an hour each they did not fit before this record. The partition's two release runs on the same checkout passed: base SIGNOFF PASS (29 checks, its record check comparing 17 figures with ``runs/signoff.csv``), ECO SIGNOFF PASS (30 checks passed, record 17 of 17).
 - The memories have typical-only views, so every figure that rests on them is an estimate, as in 1.0.
 - The sign-off DRC drew 44 of 216 windows (partition) and 503 of 2512 (top).

@@ -14,7 +14,7 @@ saturation instead of truncating.
 
 ## Status
 
-**Status: release 1.1, signed off in make signoff at both levels in both revisions; two of the four release runs made.** Release 1.1 gives both levels
+**Status: release 1.1, signed off in make signoff at both levels in both revisions; all four release runs pass on the same checkout.** Release 1.1 gives both levels
 spare cells and makes the rounding ECO a metal-only change on them
 (`doc/releases.rst` lists each release with its commit). One `make signoff`
 on a clean checkout of commit dfc6cfb, with the locked limits beside it,
@@ -25,9 +25,9 @@ equivalence proof, the run reports and the hand-off:
 | Level, revision | `make signoff` (`--record`) | Release run (`--release`) |
 |---|---|---|
 | `csir_part`, base | SIGNOFF PASS (28 checks passed) | SIGNOFF PASS (29 checks passed, record 17 of 17) |
-| `csir_top`, base | SIGNOFF PASS (29 checks passed) | not run yet |
+| `csir_top`, base | SIGNOFF PASS (29 checks passed) | SIGNOFF PASS (30 checks passed, record 17 of 17) |
 | `csir_part`, ECO | SIGNOFF PASS (29 checks passed; `frozen` keeps the base layers) | SIGNOFF PASS (30 checks passed, record 17 of 17) |
-| `csir_top`, ECO | SIGNOFF PASS (29 checks passed) | not run yet |
+| `csir_top`, ECO | SIGNOFF PASS (29 checks passed) | SIGNOFF PASS (30 checks passed, record 17 of 17) |
 
 The hand-off (`make handoff`) holds 44 files with a manifest free of
 warnings, and a second build of the same commit in another clone gave a
@@ -38,8 +38,10 @@ byte-identical manifest (`runs/handoff-manifest.txt`). Run record:
 `runs/power-breakdown.txt` and `runs/worst-paths.txt`. Release 1.0 (design
 commit 6c65b8f, records commit 8abb3e6) stays buildable from its commit.
 
-Open, and not met in release 1.1:
-- The release runs of the top in both revisions (`signoff run signoff/csir_top.toml ... --release`, about an hour each) have not been run on this checkout; the two partition runs passed. Release 1.1 is handed over once they pass.
+The four release runs ran one after another on the checkout of that
+`make signoff`; their verdicts, goals and record lines are in
+`runs/release-runs-dfc6cfb.txt`. No item of the sign-off command's checks is
+open or pending in release 1.1.
 
 Open outside the sign-off command's checks, as in 1.0:
 - The memories have typical-only timing and power views; every figure that
