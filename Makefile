@@ -102,10 +102,12 @@ cases: build/cases/done
 BENCH_RUNS := case=workload case=stalls,stall=30,seed=2 case=ranks case=rotating case=backtoback \
   case=race case=core_reset case=apb_reset case=two_residents case=malformed case=metric_stall case=sparse,test_mode=1
 BENCH_FILES := $(RTL) $(MODELS) $(TB)
+# Every run takes the core period of the design description, as sign-off's do
+BENCH_PERIOD_NS := $(shell python3 -c 'import json; print(json.load(open("designs/csir_top.base.json"))["clocks"][0]["period_ns"])')
 BENCH_DIR := build/bench
 comma := ,
 
-build/stamps/bench: private STAMP_SETTINGS = $(BENCH_RUNS)
+build/stamps/bench: private STAMP_SETTINGS = $(BENCH_RUNS) period_ns=$(BENCH_PERIOD_NS)
 build/stamps/bench: private STAMP_FILES = tests/cases/*/*.hex
 build/stamps/bench: $(BENCH_FILES) build/cases/done FORCE
 	$(update_stamp)
@@ -124,7 +126,7 @@ $(BENCH_DIR)/verilator/passed: build/stamps/bench
 	  -f $(BENCH_DIR)/verilator/files.f > $(BENCH_DIR)/verilator/build.log 2>&1
 	@failed=0; for run in $(BENCH_RUNS); do \
 	  log=$(BENCH_DIR)/verilator/$$run.log; status=0; \
-	  $(BENCH_DIR)/verilator/obj/Vcsir_tb $$(echo +$$run | sed 's/,/ +/g') > $$log 2>&1 || status=$$?; \
+	  $(BENCH_DIR)/verilator/obj/Vcsir_tb $$(echo +$$run | sed 's/,/ +/g') +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1 || status=$$?; \
 	  $(check_run); \
 	done; [ $$failed -eq 0 ]
 	touch $@
@@ -134,7 +136,7 @@ $(BENCH_DIR)/simulator/passed: build/stamps/bench
 	printf '%s\n' $(BENCH_FILES) > $(BENCH_DIR)/simulator/files.f
 	@failed=0; for run in $(BENCH_RUNS); do \
 	  log=$(BENCH_DIR)/simulator/$$run.log; status=0; \
-	  $(call SIM_RUN,$(BENCH_DIR)/simulator/files.f,csir_tb,$$(echo +$$run | sed 's/$(comma)/ +/g'),$$log) || status=$$?; \
+	  $(call SIM_RUN,$(BENCH_DIR)/simulator/files.f,csir_tb,$$(echo +$$run | sed 's/$(comma)/ +/g') +period_ns=$(BENCH_PERIOD_NS),$$log) || status=$$?; \
 	  $(check_run); \
 	done; [ $$failed -eq 0 ]
 	touch $@

@@ -1,7 +1,7 @@
 # csir_part constraints for synthesis and layout
 
 # Core clock
-create_clock -name core_clk -period 904.2 [get_ports core_clk]
+create_clock -name core_clk -period 813.8 [get_ports core_clk]
 set_clock_uncertainty -setup 27 [get_clocks core_clk]
 set_clock_uncertainty -hold 8 [get_clocks core_clk]
 

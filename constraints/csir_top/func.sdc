@@ -1,7 +1,7 @@
 # csir_top functional mode
 
 # Core clock
-create_clock -name core_clk -period 904.2 [get_ports core_clk]
+create_clock -name core_clk -period 813.8 [get_ports core_clk]
 set_clock_uncertainty -setup 27 [get_clocks core_clk]
 set_clock_uncertainty -hold 8 [get_clocks core_clk]
 
@@ -77,7 +77,7 @@ if {[llength [get_cells -hierarchical -quiet -filter "ref_name =~ SDF*"]]} {
 # Both resets are asserted asynchronously and carry no input delay. Bound each
 # to one functional period of its own clock, from the pin to its synchronizer
 # and, through the test bypass, to the flops that it clears.
-set_max_delay 904.2 -ignore_clock_latency -from [get_ports core_rst_n]
+set_max_delay 813.8 -ignore_clock_latency -from [get_ports core_rst_n]
 set_max_delay 10000 -ignore_clock_latency -from [get_ports apb_rst_n]
 # Leave the asynchronous assertion without a hold check.
 set_false_path -hold -from [get_ports {core_rst_n apb_rst_n}]
@@ -87,8 +87,8 @@ set_false_path -hold -from [get_ports {core_rst_n apb_rst_n}]
 # synchronizers, with held data behind a request and acknowledge. Bound every
 # crossing path to one core period, so that held data settle before the
 # synchronized request reaches them.
-set_max_delay 904.2 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks apb_clk]
-set_max_delay 904.2 -ignore_clock_latency -from [get_clocks apb_clk] -to [get_clocks core_clk]
+set_max_delay 813.8 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks apb_clk]
+set_max_delay 813.8 -ignore_clock_latency -from [get_clocks apb_clk] -to [get_clocks core_clk]
 # Leave the crossings without a hold check, since the clocks have no phase relation.
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks apb_clk]
 set_false_path -hold -from [get_clocks apb_clk] -to [get_clocks core_clk]

@@ -82,10 +82,12 @@ port_budget $core 470 metric_*
 port_budget $apb 4500 apb_p*
 
 # Resets
-# Both resets are asserted asynchronously and carry no input delay. Bound each
-# as in functional mode, from the pin to its synchronizer and, through the
-# test bypass, to the flops that it clears.
-set_max_delay 904.2 -ignore_clock_latency -from [get_ports core_rst_n]
+# Both resets are asserted asynchronously and carry no input delay. In this
+# mode the tester drives both resets against the shift clock, and the test
+# bypass takes each pin straight to the flops that it clears. Bound each to
+# one shift period (10 ns), from the pin to its synchronizer and, through the
+# bypass, to those flops.
+set_max_delay 10000 -ignore_clock_latency -from [get_ports core_rst_n]
 set_max_delay 10000 -ignore_clock_latency -from [get_ports apb_rst_n]
 # Leave the asynchronous assertion without a hold check.
 set_false_path -hold -from [get_ports {core_rst_n apb_rst_n}]
@@ -93,8 +95,8 @@ set_false_path -hold -from [get_ports {core_rst_n apb_rst_n}]
 # Crossings between core_clk and apb_clk
 # The synchronizers' first stages are no scan flops and keep loading from the
 # other domain while shifting. Bound these paths as in functional mode.
-set_max_delay 904.2 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks apb_clk]
-set_max_delay 904.2 -ignore_clock_latency -from [get_clocks apb_clk] -to [get_clocks core_clk]
+set_max_delay 813.8 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks apb_clk]
+set_max_delay 813.8 -ignore_clock_latency -from [get_clocks apb_clk] -to [get_clocks core_clk]
 # Leave the crossings without a hold check, since the two clock trees are not balanced to each other.
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks apb_clk]
 set_false_path -hold -from [get_clocks apb_clk] -to [get_clocks core_clk]
