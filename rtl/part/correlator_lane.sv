@@ -50,18 +50,10 @@ module correlator_lane (
   logic [1:0][12:0]  real_high_q;
   logic [1:0][12:0]  imag_low_q;
   logic [1:0][12:0]  imag_high_q;
-  logic [1:0][20:0]  real_low_wide;
-  logic [1:0][20:0]  real_high_wide;
-  logic [1:0][20:0]  imag_low_wide;
-  logic [1:0][20:0]  imag_high_wide;
-  logic [1:0][20:0]  real_save_next;
-  logic [1:0][20:0]  real_carry_next;
-  logic [1:0][20:0]  imag_save_next;
-  logic [1:0][20:0]  imag_carry_next;
-  logic [1:0][20:0]  real_save;
-  logic [1:0][20:0]  real_carry;
-  logic [1:0][20:0]  imag_save;
-  logic [1:0][20:0]  imag_carry;
+  logic [1:0][20:0]  real_step;
+  logic [1:0][20:0]  imag_step;
+  logic [1:0][20:0]  real_sum;
+  logic [1:0][20:0]  imag_sum;
 
   // Follow the read to its data cycle
   always_ff @(posedge clk) begin
@@ -187,58 +179,31 @@ module correlator_lane (
     imag_high_q <= imag_high;
   end
 
-  // Accumulate over the 32 ports of a round in carry-save form: each sum is
-  // the pair save + carry, modulo 2^21, so that no carry runs through the
-  // loop. Two rows of full adders fold the low product and the high product,
-  // shifted by four, into the pair.
+  // Accumulate over the 32 ports of a round
   always_comb begin
     for (int l = 0; l < 2; l++) begin
-      real_low_wide[l] = {{8{real_low_q[l][12]}}, real_low_q[l]};
-      real_high_wide[l] = {{4{real_high_q[l][12]}}, real_high_q[l], 4'd0};
-      imag_low_wide[l] = {{8{imag_low_q[l][12]}}, imag_low_q[l]};
-      imag_high_wide[l] = {{4{imag_high_q[l][12]}}, imag_high_q[l], 4'd0};
-      {real_save_next[l], real_carry_next[l]} = fold(real_save[l], real_carry[l], real_low_wide[l], real_high_wide[l]);
-      {imag_save_next[l], imag_carry_next[l]} = fold(imag_save[l], imag_carry[l], imag_low_wide[l], imag_high_wide[l]);
+      real_step[l] = {{8{real_low_q[l][12]}}, real_low_q[l]} + {{4{real_high_q[l][12]}}, real_high_q[l], 4'd0};
+      imag_step[l] = {{8{imag_low_q[l][12]}}, imag_low_q[l]} + {{4{imag_high_q[l][12]}}, imag_high_q[l], 4'd0};
     end
   end
   always_ff @(posedge sum_clk) begin
     for (int l = 0; l < 2; l++) begin
       if (sum_first) begin
-        real_save[l] <= real_low_wide[l];
-        real_carry[l] <= real_high_wide[l];
-        imag_save[l] <= imag_low_wide[l];
-        imag_carry[l] <= imag_high_wide[l];
+        real_sum[l] <= real_step[l];
+        imag_sum[l] <= imag_step[l];
       end else begin
-        real_save[l] <= real_save_next[l];
-        real_carry[l] <= real_carry_next[l];
-        imag_save[l] <= imag_save_next[l];
-        imag_carry[l] <= imag_carry_next[l];
+        real_sum[l] <= real_sum[l] + real_step[l];
+        imag_sum[l] <= imag_sum[l] + imag_step[l];
       end
     end
   end
 
-  // Hand the partials to the power unit, because the next round starts at
-  // once. The one carry-propagate addition of each sum takes place here.
+  // Hand the partials to the power unit, because the next round starts at once
   always_ff @(posedge partial_clk) begin
     for (int l = 0; l < 2; l++) begin
-      partial[2 * l] <= real_save[l] + real_carry[l];
-      partial[2 * l + 1] <= imag_save[l] + imag_carry[l];
+      partial[2 * l] <= real_sum[l];
+      partial[2 * l + 1] <= imag_sum[l];
     end
   end
-
-  // Add four words into a save and carry pair, modulo 2^21, by two rows of
-  // full adders
-  function automatic logic [41:0] fold(input logic [20:0] a, input logic [20:0] b, input logic [20:0] c,
-                                       input logic [20:0] d);
-    logic [20:0] save_1;
-    logic [20:0] carry_1;
-    logic [20:0] save_2;
-    logic [20:0] carry_2;
-    save_1 = a ^ b ^ c;
-    carry_1 = {(a[19:0] & b[19:0]) | (a[19:0] & c[19:0]) | (b[19:0] & c[19:0]), 1'b0};
-    save_2 = save_1 ^ carry_1 ^ d;
-    carry_2 = {(save_1[19:0] & carry_1[19:0]) | (save_1[19:0] & d[19:0]) | (carry_1[19:0] & d[19:0]), 1'b0};
-    return {save_2, carry_2};
-  endfunction
 
 endmodule
