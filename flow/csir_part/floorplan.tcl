@@ -35,11 +35,15 @@ foreach inst [[block] getInsts] {
 # The ECO room counts as cells.
 set placement_growth 1.13
 set tree_growth 1.05
-set utilization 0.53
-set aspect 1.5
-set site_width 0.054
 set final_cell_area [expr {$cell_area * $placement_growth * $tree_growth + $eco_area}]
-set core_area [expr {($final_cell_area + $macro_area) / $utilization}]
+
+# The outline is fixed: it was sized at 53% utilization from the netlist of
+# the first release, and the top's floorplan, the pins and the hand-off
+# views follow it. Stop when the cells would fill more of the core than the
+# placement can take.
+set die_width 171.504
+set die_height 114.480
+set utilization_limit 0.60
 
 # Widths on 0.432 um put sites and the M4 and M5 tracks in step wherever the
 # top places a copy, and a margin of 2.16 um puts the macros on rows and M4
@@ -47,22 +51,23 @@ set core_area [expr {($final_cell_area + $macro_area) / $utilization}]
 set width_pitch 0.432
 set height_pitch 0.54
 set margin 2.16
-
-# Solve (width - 2 margin) (width / aspect - 2 margin) = core area
-set a [expr {1.0 / $aspect}]
-set b [expr {-2.0 * $margin * (1.0 + $a)}]
-set c [expr {4.0 * $margin * $margin - $core_area}]
-set die_width [snap [expr {(-$b + sqrt($b * $b - 4.0 * $a * $c)) / (2.0 * $a)}] $width_pitch]
-set die_height [snap [expr {$die_width / $aspect}] $height_pitch]
+set site_width 0.054
+if {abs($die_width / $width_pitch - round($die_width / $width_pitch)) > 1e-6
+    || abs($die_height / $height_pitch - round($die_height / $height_pitch)) > 1e-6} {
+  error "the outline $die_width x $die_height is off the 0.432 by 0.54 um grid"
+}
 set core_left $margin
 set core_bottom $margin
 set core_right [expr {$die_width - $margin}]
 set core_top [expr {$die_height - $margin}]
 flow_step [format "cells %.0f um2, %.0f um2 with growth and ECO room, macros %.0f um2" \
   $cell_area $final_cell_area $macro_area]
+set planned [expr {($final_cell_area + $macro_area) / (($core_right - $core_left) * ($core_top - $core_bottom))}]
 flow_step [format "die %.3f x %.3f um, core %.0f um2, planned utilization %.1f%%" $die_width $die_height \
-  [expr {($core_right - $core_left) * ($core_top - $core_bottom)}] \
-  [expr {100.0 * ($final_cell_area + $macro_area) / (($core_right - $core_left) * ($core_top - $core_bottom))}]]
+  [expr {($core_right - $core_left) * ($core_top - $core_bottom)}] [expr {100.0 * $planned}]]
+if {$planned > $utilization_limit} {
+  error [format "planned utilization %.1f%% is over %.0f%%" [expr {100.0 * $planned}] [expr {100.0 * $utilization_limit}]]
+}
 
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $die_width $die_height] \

@@ -66,10 +66,13 @@ set spare_group_side 4.0
 set spare_fill 0.35
 set spare_cluster 16
 
-# Time every path through the quantizer 250 ps short of the clock, so that
-# repair keeps the setup slack that its rounding ECO needs. Only the flow
-# sees this bound: the views and sign-off read the constraints as they are.
-set eco_slack 250.0
+# Time every path through the quantizer 120 ps short of the clock, so that
+# repair keeps the setup slack that its rounding ECO needs: the metal-only
+# rounding change of release 1.1 took 64 ps of the quantizer's slack (265.3
+# ps before, 201.4 ps after, at 904.2 ps), and 120 ps leaves it about as much
+# again. Only the flow sees this bound: the views and sign-off read the
+# constraints as they are.
+set eco_slack 120.0
 proc keep_eco_slack {} {
   global eco_pattern eco_slack
   set pins [get_pins -of_objects [get_cells $eco_pattern] -filter "direction != internal"]
