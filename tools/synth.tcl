@@ -73,8 +73,12 @@ if {[llength $clock_gates]} {
     set_dont_touch $clock_gates
 }
 
-# Build
-synthesize -stages $out/stages
+# Build at high effort, which also builds at the default effort and keeps
+# the better: at 813.8 ps the default left the partition's clock missed by
+# 3.1% by its own estimate (FLOW-044), and mapped some adders as ripple
+# chains that placement could not repair
+set effort [expr {[dict exists $settings effort] ? [dict get $settings effort] : "high"}]
+synthesize -effort $effort -stages $out/stages
 
 # Write the netlist flat, with module paths in the names of all cells
 write_netlist -flat -paths $out/1_synth.v
