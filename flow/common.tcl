@@ -104,6 +104,26 @@ proc write_stage {build_dir name} {
   flow_step "wrote $build_dir/$name.odb and .def"
 }
 
+# Write the netlist without tap, fill and decap cells, then extract and
+# write the parasitics to each file given
+proc write_netlist_and_parasitics {netlist spef_files rules} {
+  set physical {}
+  foreach library [[ord::get_db] getLibs] {
+    foreach master [$library getMasters] {
+      if {[regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} {
+        lappend physical [$master getName]
+      }
+    }
+  }
+  write_verilog -remove_cells $physical $netlist
+  flow_step "wrote $netlist"
+  extract_parasitics -ext_model_file $rules
+  foreach file $spef_files {
+    write_spef $file
+    flow_step "wrote $file"
+  }
+}
+
 proc report_stage {build_dir name} {
   set report $build_dir/$name.rpt
   report_design_area
@@ -934,6 +954,32 @@ proc points_on_rows {box columns rows} {
     }
   }
   return $points
+}
+
+# Add a spare group of the given kinds centred on each point
+proc add_spare_groups_at {points kinds side fill cluster} {
+  set half [expr {$side / 2.0}]
+  set index 0
+  foreach point $points {
+    lassign $point x y
+    add_spare_group [format g%02d $index] $kinds \
+      [list [expr {$x - $half}] [expr {$y - $half}] [expr {$x + $half}] [expr {$y + $half}]] $fill $cluster
+    incr index
+  }
+}
+
+# Keep every spare's master once the tree stands. Flops stay free until
+# then, because a dont_touch flop stops the tree builder, and later repairs
+# would otherwise resize them.
+proc hold_spare_masters {} {
+  set count 0
+  foreach inst [[block] getInsts] {
+    if {[string match spare_* [$inst getName]]} {
+      $inst setDoNotTouch 1
+      incr count
+    }
+  }
+  flow_step "$count spare cells keep their masters"
 }
 
 # Hold the spares in place while the rest is placed again around them

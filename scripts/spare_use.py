@@ -36,11 +36,23 @@ def spares_of(def_path):
 
 
 def kind(master):
-    # Repair may size or swap a spare flop, which stays free for the tree
-    # builder, so flops count as one kind whatever their drive
-    if master.startswith("SDFH"):
-        return "SDFH"
     return master.replace("_ASAP7_75t_R", "")
+
+
+def check_masters(spares):
+    # Every spare is named spare_GROUP_KIND_N after the master that it was
+    # placed with, and no repair may size or swap it
+    changed = []
+    for name, master in sorted(spares.items()):
+        fields = name.split("_")
+        if len(fields) != 4:
+            fail(f"unread spare name {name}")
+        placed = "tielox1" if fields[2] == "tie" else fields[2]
+        if master.lower() != f"{placed}_asap7_75t_r":
+            changed.append(f"{name} ({master})")
+    print(f"spare_use: {len(spares) - len(changed)} of {len(spares)} spares keep the master they were placed with")
+    if changed:
+        fail(f"{len(changed)} spares changed master: " + ", ".join(changed[:10]))
 
 
 def part_of(name):
@@ -60,6 +72,7 @@ def main():
     if not spares:
         fail(f"{arguments.def_path} holds no spare cells")
     print(f"spare_use: {len(spares)} spares among {cells} cells of {arguments.def_path}")
+    check_masters(spares)
     totals = {"pool": Counter(), "array": Counter()}
     for name, master in spares.items():
         totals[part_of(name)][kind(master)] += 1

@@ -23,6 +23,7 @@ clock_tree_synthesis \
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 attach_macro_clocks $macro_clocks core_clk $macro_clock_reach $macro_clock_buffer
+hold_spare_masters
 
 # Take the port budgets from the registers' mean arrival behind the tree
 set ::clock_tree_built 1

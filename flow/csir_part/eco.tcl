@@ -683,25 +683,9 @@ if {$added || $removed || $moved || $changed} {
 # Write the database and DEF before extraction, which drops the router's patches
 write_stage $build_dir 6_final
 
-set physical {TAPCELL* FILLER* DECAP*}
-set physical_masters {}
-foreach inst [$block getInsts] {
-  set name [[$inst getMaster] getName]
-  foreach pattern $physical {
-    if {[string match $pattern $name] && $name ni $physical_masters} {
-      lappend physical_masters $name
-    }
-  }
-}
-write_verilog -remove_cells $physical_masters $build_dir/6_final.v
-flow_step "wrote $build_dir/6_final.v"
-
-# Extract each corner of the views
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-foreach corner {ss tt ff} {
-  write_spef $build_dir/6_final_$corner.spef
-  flow_step "wrote $build_dir/6_final_$corner.spef"
-}
+# Write the netlist and extract each corner of the views
+write_netlist_and_parasitics $build_dir/6_final.v \
+  [lmap corner {ss tt ff} {string cat $build_dir/6_final_$corner.spef}] $platform_dir/rcx_patterns.rules
 read_spef -corner ss $build_dir/6_final_ss.spef
 read_spef -corner ff $build_dir/6_final_ff.spef
 

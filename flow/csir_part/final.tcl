@@ -19,23 +19,10 @@ check_placement
 # patches
 write_stage $build_dir 6_final
 
-# Write the netlist without tap and fill cells
-set physical {}
-foreach inst [[block] getInsts] {
-  set name [[$inst getMaster] getName]
-  if {[regexp {^(TAPCELL|FILLER|DECAP)} $name] && $name ni $physical} {
-    lappend physical $name
-  }
-}
-write_verilog -remove_cells $physical $build_dir/6_final.v
-flow_step "wrote $build_dir/6_final.v"
-
-# Extract with the platform's rules, one file for each corner of the views
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-foreach corner {ss tt ff} {
-  write_spef $build_dir/6_final_$corner.spef
-  flow_step "wrote $build_dir/6_final_$corner.spef"
-}
+# Write the netlist, and extract with the platform's rules, one file for
+# each corner of the views
+write_netlist_and_parasitics $build_dir/6_final.v \
+  [lmap corner {ss tt ff} {string cat $build_dir/6_final_$corner.spef}] $platform_dir/rcx_patterns.rules
 read_spef -corner ss $build_dir/6_final_ss.spef
 read_spef -corner ff $build_dir/6_final_ff.spef
 

@@ -36,14 +36,8 @@ foreach part $parts {
 set core [[block] getCoreArea]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set core_box [lmap value [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]] {expr {$value / double($dbu)}}]
-set index 0
-foreach point [points_on_rows $core_box {*}$spare_array] {
-  lassign $point x y
-  set half [expr {$spare_group_side / 2}]
-  add_spare_group [format g%02d $index] $spare_group_kinds \
-    [list [expr {$x - $half}] [expr {$y - $half}] [expr {$x + $half}] [expr {$y + $half}]] $spare_fill $spare_cluster
-  incr index
-}
+add_spare_groups_at [points_on_rows $core_box {*}$spare_array] $spare_group_kinds $spare_group_side \
+  $spare_fill $spare_cluster
 
 # Place the logic again around the spares, which then legalize with the rest
 hold_spares FIRM

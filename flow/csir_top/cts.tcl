@@ -37,6 +37,7 @@ clock_tree_synthesis \
   -sink_clustering_max_diameter $clock_cluster_diameter \
   -balance_levels
 set_propagated_clock [all_clocks]
+hold_spare_masters
 detailed_placement
 
 # Price the wires by global routes rather than by distance, so that the

@@ -27,20 +27,10 @@ check_power_grid -net VSS
 # Write the layout before extraction, which drops the router's patches
 write_db $build_dir/6_final.odb
 write_def $build_dir/6_final.def
-set physical {}
-foreach library [[ord::get_db] getLibs] {
-  foreach master [$library getMasters] {
-    if {[regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} {
-      lappend physical [$master getName]
-    }
-  }
-}
-write_verilog -remove_cells $physical $build_dir/6_final.v
 
 # Extract and time at both corners
 apply_cut_resistance
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/6_final.spef
+write_netlist_and_parasitics $build_dir/6_final.v [list $build_dir/6_final.spef] $platform_dir/rcx_patterns.rules
 
 # Time on the extracted wires at each corner, since extraction alone leaves
 # the timer without them

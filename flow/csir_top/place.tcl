@@ -41,14 +41,7 @@ foreach part $parts {
   lappend points [list $x [expr {([$box yMax] / double($dbu) + $core_top) / 2}]]
   lappend points [list $x [expr {($core_bottom + [$box yMin] / double($dbu)) / 2}]]
 }
-set index 0
-set half [expr {$spare_group_side / 2}]
-foreach point $points {
-  lassign $point x y
-  add_spare_group [format g%02d $index] $spare_group_kinds \
-    [list [expr {$x - $half}] [expr {$y - $half}] [expr {$x + $half}] [expr {$y + $half}]] $spare_fill $spare_cluster
-  incr index
-}
+add_spare_groups_at $points $spare_group_kinds $spare_group_side $spare_fill $spare_cluster
 
 # Place the logic again around the spares, which then legalize with the rest
 hold_spares FIRM
