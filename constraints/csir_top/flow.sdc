@@ -82,10 +82,14 @@ set_max_delay 10000 -from [get_ports {scan_en scan_in* test_mode}]
 set_max_delay 10000 -to [get_ports scan_out*]
 
 # Resets
-# Both resets are asserted asynchronously and carry no input delay. Bound each
-# to one functional period of its own clock, from the pin to its synchronizer
-# and, through the test bypass, to the flops that it clears.
-set_max_delay 813.8 -ignore_clock_latency -from [get_ports core_rst_n]
+# Both resets are asserted asynchronously and carry no input delay. The core
+# reset reaches the flops that it clears through the test bypass only in test
+# mode, where the tester drives it against the shift clock, so that path is
+# bounded by one shift period as in shift mode. In functional mode it reaches
+# only its two synchronizers, bounded by one core period.
+set_max_delay 10000 -ignore_clock_latency -from [get_ports core_rst_n]
+set_max_delay 813.8 -ignore_clock_latency -from [get_ports core_rst_n] \
+    -to [get_cells {u_core_reset_sync.* u_east_reset_sync.*}]
 set_max_delay 10000 -ignore_clock_latency -from [get_ports apb_rst_n]
 # Leave the asynchronous assertion without a hold check.
 set_false_path -hold -from [get_ports {core_rst_n apb_rst_n}]

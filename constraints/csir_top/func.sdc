@@ -74,10 +74,14 @@ if {[llength [get_cells -hierarchical -quiet -filter "ref_name =~ SDF*"]]} {
 }
 
 # Resets
-# Both resets are asserted asynchronously and carry no input delay. Bound each
-# to one functional period of its own clock, from the pin to its synchronizer
-# and, through the test bypass, to the flops that it clears.
-set_max_delay 813.8 -ignore_clock_latency -from [get_ports core_rst_n]
+# Both resets are asserted asynchronously and carry no input delay. In this
+# mode the test bypass is off, so the core reset reaches the flops that it
+# clears only through its two synchronizers, and is bounded to them by one
+# core period. Its wire to the bypass ends at a blocked input, bounded by one
+# shift period as in shift mode, where that wire is used.
+set_max_delay 10000 -ignore_clock_latency -from [get_ports core_rst_n]
+set_max_delay 813.8 -ignore_clock_latency -from [get_ports core_rst_n] \
+    -to [get_cells {u_core_reset_sync.* u_east_reset_sync.*}]
 set_max_delay 10000 -ignore_clock_latency -from [get_ports apb_rst_n]
 # Leave the asynchronous assertion without a hold check.
 set_false_path -hold -from [get_ports {core_rst_n apb_rst_n}]
