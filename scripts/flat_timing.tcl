@@ -73,11 +73,55 @@ proc read_parasitics {} {
 # constraints, whose loads are timed only with a new read.
 read_parasitics
 
+# Take the port reference as the sign-off does at the top, which sees the
+# partitions as views: the register nearest the mean clock arrival of the
+# top's own registers. Over every register of the block the reference was a
+# partition register (release 1.1). The constraints are read from a copy
+# without the sign-off's helper, whose at_mean_arrival this one stands for.
+proc at_mean_arrival {clock} {
+  global clocks
+  if {$clocks eq "propagated"} {
+    set_propagated_clock [get_clocks $clock]
+  }
+  set arrivals {}
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    if {[string match u_part* [get_full_name $pin]]} {
+      continue
+    }
+    set late [get_property $pin arrival_max_rise]
+    set early [get_property $pin arrival_min_rise]
+    if {$late eq "" || $early eq ""} {
+      continue
+    }
+    lappend arrivals [list [expr {($late + $early) / 2.0}] $pin]
+  }
+  if {[llength $arrivals] == 0} {
+    stop "no top register is clocked by $clock"
+  }
+  set mean [expr {[tcl::mathop::+ {*}[lmap item $arrivals {lindex $item 0}]] / [llength $arrivals]}]
+  set best [lindex [lsort -real -index 0 [lmap item $arrivals {
+    list [expr {abs([lindex $item 0] - $mean)}] [lindex $item 1] [lindex $item 0]}]] 0]
+  step [format "%s: mean arrival %.1f ps over %d top registers, reference %s at %.1f ps" $clock \
+    $mean [llength $arrivals] [get_full_name [lindex $best 1]] [lindex $best 2]]
+  return [list -clock $clock -reference_pin [lindex $best 1]]
+}
+set own_sdc [file join [file dirname $report] [file rootname [file tail $report]].sdc]
+set in [open $sdc r]
+set text [read $in]
+close $in
+set helper {source /opt/signoff/sdc.tcl}
+if {[string first $helper $text] < 0} {
+  stop "$sdc does not source the sign-off's helper, so its port reference is unknown here"
+}
+set out [open $own_sdc w]
+puts -nonewline $out [string map [list $helper "# $helper (left out by the flat run)"] $text]
+close $out
+
 # Constrain the mode, with the tree's latency where there is a tree
 if {$clocks eq "propagated"} {
   set ::clock_tree_built 1
 }
-read_sdc $sdc
+read_sdc $own_sdc
 if {$clocks eq "propagated"} {
   set_propagated_clock [all_clocks]
 } else {
