@@ -74,6 +74,8 @@ Open outside the sign-off command's checks, as in 1.0:
 
 ## Targets and results
 
+The figures below are those of release 1.1 at 904.2 ps (`make signoff` at dfc6cfb).
+
 | Target | Limit | Result | From |
 |---|---|---|---|
 | Bench, twelve runs, RTL and netlists | pass | pass at both levels in both revisions, the ECO netlist's directed case quantizer_edges included | sign-off `bench`, `gatesim` |
