@@ -141,15 +141,38 @@ module csir_top (
   logic         reading;
   logic [4:0]   reading_slot;
 
+  // Report slice, which admits a report when the decoder would
+  logic [63:0]  decoder_tdata;
+  logic [7:0]   decoder_tkeep;
+  logic         decoder_tlast;
+  logic         decoder_tvalid;
+  logic         decoder_tready;
+
+  stream_slice #(
+    .WIDTH            (72),
+    .PACKET_ADMISSION (1'b1)
+  ) u_report_slice (
+    .clk      (core_clk),
+    .rst_n    (core_reset_n),
+    .s_tdata  ({report_tkeep, report_tdata}),
+    .s_tlast  (report_tlast),
+    .s_tvalid (report_tvalid),
+    .s_tready (report_tready),
+    .m_tdata  ({decoder_tkeep, decoder_tdata}),
+    .m_tlast  (decoder_tlast),
+    .m_tvalid (decoder_tvalid),
+    .m_tready (decoder_tready)
+  );
+
   report_decoder u_decoder (
     .clk           (core_clk),
     .rst_n         (core_reset_n),
     .scan_en       (scan_en),
-    .report_tdata  (report_tdata),
-    .report_tkeep  (report_tkeep),
-    .report_tlast  (report_tlast),
-    .report_tvalid (report_tvalid),
-    .report_tready (report_tready),
+    .report_tdata  (decoder_tdata),
+    .report_tkeep  (decoder_tkeep),
+    .report_tlast  (decoder_tlast),
+    .report_tvalid (decoder_tvalid),
+    .report_tready (decoder_tready),
     .admit         (admit),
     .units         (core_units),
     .k0            (core_k0),
@@ -223,18 +246,45 @@ module csir_top (
   logic         south_valid [PARTS/2];
   logic [127:0] south_data [PARTS/2];
 
+  // Request slice, which takes every request as a packet of one beat
+  logic [7:0]   controller_request;
+  logic         controller_request_valid;
+  logic         controller_request_ready;
+  logic         unused_request_last;
+
+  stream_slice #(
+    .WIDTH            (8),
+    .PACKET_ADMISSION (1'b1)
+  ) u_request_slice (
+    .clk      (core_clk),
+    .rst_n    (core_reset_n),
+    .s_tdata  (request_tdata),
+    .s_tlast  (1'b1),
+    .s_tvalid (request_tvalid),
+    .s_tready (request_tready),
+    .m_tdata  (controller_request),
+    .m_tlast  (unused_request_last),
+    .m_tvalid (controller_request_valid),
+    .m_tready (controller_request_ready)
+  );
+
+  logic [127:0] controller_tdata;
+  logic         controller_tlast;
+  logic         controller_tvalid;
+  logic         controller_tready;
+
   readout_controller u_readout (
     .clk             (core_clk),
     .rst_n           (core_reset_n),
     .scan_en         (scan_en),
     .core_ready      (core_ready),
-    .request_tdata   (request_tdata),
-    .request_tvalid  (request_tvalid),
-    .request_tready  (request_tready),
-    .precoder_tdata  (precoder_tdata),
-    .precoder_tlast  (precoder_tlast),
-    .precoder_tvalid (precoder_tvalid),
-    .precoder_tready (precoder_tready),
+    .request_tdata   (controller_request),
+    .request_tvalid  (controller_request_valid),
+    .request_tready  (controller_request_ready),
+    .precoder_tdata  (controller_tdata),
+    .precoder_tlast  (controller_tlast),
+    .precoder_tvalid (controller_tvalid),
+    .precoder_tready (controller_tready),
     .slot_valid      (slot_valid),
     .slot_owner      (slot_owner),
     .pending         (pending),
@@ -252,6 +302,22 @@ module csir_top (
     .rdreq_half      (rdreq_half[0]),
     .rdrsp_valid     (rdrsp_valid[0] | rdrsp_valid[1] | south_valid[1]),
     .rdrsp_data      (rdrsp_data[0] | rdrsp_data[1] | south_data[1])
+  );
+
+  // Precoder slice
+  stream_slice #(
+    .WIDTH (128)
+  ) u_precoder_slice (
+    .clk      (core_clk),
+    .rst_n    (core_reset_n),
+    .s_tdata  (controller_tdata),
+    .s_tlast  (controller_tlast),
+    .s_tvalid (controller_tvalid),
+    .s_tready (controller_tready),
+    .m_tdata  (precoder_tdata),
+    .m_tlast  (precoder_tlast),
+    .m_tvalid (precoder_tvalid),
+    .m_tready (precoder_tready)
   );
 
   // Partitions 0 and 1 share the controller's request register
@@ -609,6 +675,11 @@ module csir_top (
   );
 
   // Reducer at the east end, behind eight chain and spine stages
+  logic [63:0]  reducer_tdata;
+  logic         reducer_tlast;
+  logic         reducer_tvalid;
+  logic         reducer_tready;
+
   reducer u_reducer (
     .clk           (core_clk),
     .rst_n         (east_reset_n),
@@ -620,11 +691,27 @@ module csir_top (
     .spine_valid   (spine_valid[PARTS - 1]),
     .spine_op      (spine_op[PARTS - 1]),
     .spine_data    (spine_data[PARTS - 1][29:0]),
-    .metric_tdata  (metric_tdata),
-    .metric_tlast  (metric_tlast),
-    .metric_tvalid (metric_tvalid),
-    .metric_tready (metric_tready),
+    .metric_tdata  (reducer_tdata),
+    .metric_tlast  (reducer_tlast),
+    .metric_tvalid (reducer_tvalid),
+    .metric_tready (reducer_tready),
     .row_freed     (row_freed)
+  );
+
+  // Metric slice, on the reducer's reset
+  stream_slice #(
+    .WIDTH (64)
+  ) u_metric_slice (
+    .clk      (core_clk),
+    .rst_n    (east_reset_n),
+    .s_tdata  (reducer_tdata),
+    .s_tlast  (reducer_tlast),
+    .s_tvalid (reducer_tvalid),
+    .s_tready (reducer_tready),
+    .m_tdata  (metric_tdata),
+    .m_tlast  (metric_tlast),
+    .m_tvalid (metric_tvalid),
+    .m_tready (metric_tready)
   );
 
   // Top chains stay open until the flow stitches them

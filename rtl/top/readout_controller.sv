@@ -189,7 +189,7 @@ module readout_controller (
   end
 
   // Count requests in flight and buffer space they hold
-  // Only the output enable and the pop depend on precoder_tready, which arrives late in the cycle
+  // Only the output enable and the pop depend on precoder_tready
   assign out_free = !precoder_tvalid || precoder_tready;
   assign zero_beat = state == READ_ZERO && loaded != 8'(BEATS);
   assign bypass = !precoder_tvalid && buffer_count == 4'd0 && rdrsp_valid;

@@ -201,7 +201,7 @@ module row_store (
     end
   end
 
-  // Only the output enable depends on metric_tready, which arrives late in the cycle
+  // Only the output enable depends on metric_tready
   always_ff @(posedge clk) begin
     if (out_free) begin
       if (ready_end) begin
