@@ -95,7 +95,10 @@ module report_decoder (
 
   // Coefficient placement
   logic [31:0] place_mask;
-  logic [2:0]  nibble_count [8];
+  logic [2:0]  even_count [4];
+  logic [3:0]  pair_sum [3];
+  logic [3:0]  triple_sum;
+  logic [4:0]  quad_sum;
   logic [4:0]  nibble_prefix [8];
   logic [31:0] rank_mask;
   logic [1:0]  rank_beat [32];
@@ -407,28 +410,43 @@ module report_decoder (
     end
   end
 
-  // Place coefficients: mask and nibble counts
+  // Place coefficients: mask, counts of the even nibbles and pair sums
+  // Add the nibble counts in pairs while the layer beat is in stage 1, which
+  // has time to spare, so that no prefix takes more than two additions in
+  // stage 2. A chain of one addition per nibble missed the clock at the top.
   logic [31:0] layer_mask;
+  logic [2:0]  layer_count [7];
 
   assign layer_mask = beat1[31:0] & ~(32'd1 << strongest_position);
 
-  always_ff @(posedge layer_clk) begin
-    place_mask <= layer_mask;
-    for (int n = 0; n < 8; n++) begin
-      nibble_count[n] <= 3'($countones(layer_mask[4 * n +: 4]));
+  always_comb begin
+    for (int n = 0; n < 7; n++) begin
+      layer_count[n] = 3'($countones(layer_mask[4 * n +: 4]));
     end
   end
 
-  // Place coefficients: nibble prefix sums
-  always_ff @(posedge clk) begin
-    for (int n = 0; n < 8; n++) begin
-      logic [4:0] sum;
-      sum = 5'd0;
-      for (int m = 0; m < n; m++) begin
-        sum = sum + {2'd0, nibble_count[m]};
-      end
-      nibble_prefix[n] <= sum;
+  always_ff @(posedge layer_clk) begin
+    place_mask <= layer_mask;
+    for (int p = 0; p < 3; p++) begin
+      even_count[p] <= layer_count[2 * p];
+      pair_sum[p] <= {1'b0, layer_count[2 * p]} + {1'b0, layer_count[2 * p + 1]};
     end
+    even_count[3] <= layer_count[6];
+  end
+
+  // Place coefficients: nibble prefix sums
+  assign quad_sum = {1'b0, pair_sum[0]} + {1'b0, pair_sum[1]};
+  assign triple_sum = pair_sum[2] + {1'b0, even_count[3]};
+
+  always_ff @(posedge clk) begin
+    nibble_prefix[0] <= 5'd0;
+    nibble_prefix[1] <= {2'd0, even_count[0]};
+    nibble_prefix[2] <= {1'b0, pair_sum[0]};
+    nibble_prefix[3] <= {1'b0, pair_sum[0]} + {2'd0, even_count[1]};
+    nibble_prefix[4] <= quad_sum;
+    nibble_prefix[5] <= quad_sum + {2'd0, even_count[2]};
+    nibble_prefix[6] <= quad_sum + {1'b0, pair_sum[2]};
+    nibble_prefix[7] <= quad_sum + {1'b0, triple_sum};
   end
 
   // Place coefficients: beat and index of every position
