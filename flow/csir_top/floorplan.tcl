@@ -91,13 +91,13 @@ source [file join [file dirname [info script]] pdn.tcl]
 # Swap in scan flops
 swap_scan_flops scan_en
 
-# Fence the report decoder, APB registers and resets into the west end, the
-# reducer into the east end, and the readout controller into the south band
-# under u_part0. The west fence stops short of u_part0 to leave a channel
-# where the spine and the scan wires turn around its corners. The readout's
-# port registers go to the west end's south corner beside their pins,
-# since their 400 ps budget can't also carry the wire from under u_part0.
-# They are cut out of the readout fence after it is made.
+# Fence the report slice, report decoder, APB registers and resets into the
+# west end, the reducer and metric slice into the east end, and the readout
+# controller into the south band under u_part0. The west fence stops short of
+# u_part0 to leave a channel where the spine and the scan wires turn around
+# its corners. The request and precoder slices go to the west end's south
+# corner beside their pins, since their 400 ps budget can't also carry the
+# wire from under u_part0.
 set corner_gap 6.0
 set core_top [expr {$die_height - $margin}]
 set core_right [expr {$die_width - $margin}]
@@ -108,7 +108,7 @@ fence_instances east_end $east_units \
   [list [expr {$west_end + $row_width + $keepout}] $margin $core_right $core_top]
 fence_instances readout $readout_units [list $margin $margin \
   [expr {[$first_box xMax] / double($dbu)}] [expr {$part_y - $keepout}]]
-refence_instances readout_ports $readout_port_units \
+fence_instances readout_ports $readout_port_units \
   [list $margin $margin [expr {$west_end - $corner_gap}] [expr {$part_y + 20}]]
 
 # Keep each partition's spine and chain stage in the north band above it

@@ -71,33 +71,6 @@ proc line_up {cells to_x y} {
   }
 }
 
-# Fence the instances that match any of the patterns, taking them out of
-# any fence made before, so that a small fence can be cut out of a larger one
-proc refence_instances {name patterns box} {
-  set block [block]
-  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-  lassign [lmap value $box {expr {round($value * $dbu)}}] x0 y0 x1 y1
-  set region [odb::dbRegion_create $block $name]
-  $region setRegionType INCLUSIVE
-  odb::dbBox_create $region $x0 $y0 $x1 $y1
-  set group [odb::dbGroup_create $region $name]
-  set count 0
-  foreach inst [$block getInsts] {
-    foreach pattern $patterns {
-      if {[string match $pattern [$inst getName]]} {
-        set old [$inst getGroup]
-        if {$old ne "NULL"} {
-          $old removeInst $inst
-        }
-        $group addInst $inst
-        incr count
-        break
-      }
-    }
-  }
-  flow_step [format "fenced %d cells of %s in %.1f %.1f %.1f %.1f" $count $patterns {*}$box]
-}
-
 # Take down every fence. Buffers that repair and the tree builder add join no
 # fence, and the legalizer keeps them out of one, so past global placement a
 # fence only drives its own buffers to its edge.

@@ -34,11 +34,11 @@ proc apply_timing_settings {} {
 }
 
 # Group the top's units by where they sit
-set west_units {u_decoder.* u_scheduler.* u_config_crossing.* u_apb_registers.* u_core_reset_sync.*
-                u_apb_reset_sync.*}
-set east_units {u_reducer.* u_east_reset_sync.*}
+set west_units {u_report_slice.* u_decoder.* u_scheduler.* u_config_crossing.* u_apb_registers.*
+                u_core_reset_sync.* u_apb_reset_sync.*}
+set east_units {u_reducer.* u_metric_slice.* u_east_reset_sync.*}
 set readout_units {u_readout.*}
-set readout_port_units {u_readout.precoder_t* u_readout.request_tready*}
+set readout_port_units {u_request_slice.* u_precoder_slice.*}
 
 # Spare cells for later metal-only changes: mixed groups on a grid over each
 # end and one above and one below each partition in the bands
