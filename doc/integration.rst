@@ -81,10 +81,10 @@ you place the block on a 0.048 um grid.
 
 Positions are the pins' centres, measured from the south-west corner (y on
 the west and east edges, x on the north and south edges). The west end holds
-the report decoder, the APB registers and the readout's port registers, and
-the east end holds the reducer, which is why the streams enter and leave at
-the ends of the strip. Above M9 the abstract leaves V9 and the pad layer
-free.
+the report slice and decoder, the APB registers and the request and precoder
+slices, and the east end holds the reducer and the metric slice, which is why
+the streams enter and leave at the ends of the strip. Above M9 the abstract
+leaves V9 and the pad layer free.
 
 Clocks and resets
 -----------------

@@ -8,9 +8,12 @@ resident precoder back on a second stream. Configuration and status are on
 an APB slave in its own clock domain.
 
 Every output is driven from a register, and no input reaches an output
-without passing a register. All streams follow AXI4-Stream: a beat moves in
-a cycle in which ``tvalid`` and ``tready`` are both high, and a source never
-withdraws ``tvalid`` or changes ``tdata`` before its beat has moved.
+without passing a register. Each stream passes a register slice at the pins
+(specification, Stream ports), so every stream input meets one register,
+and ``report_tready`` and ``request_tready`` come straight from flops. All
+streams follow AXI4-Stream: a beat moves in a cycle in which ``tvalid`` and
+``tready`` are both high, and a source never withdraws ``tvalid`` or changes
+``tdata`` before its beat has moved.
 
 Ports
 -----
@@ -277,7 +280,8 @@ Acceptance of a report
 ----------------------
 
 ``report_tready`` rises for a header only when every condition below holds,
-and it then stays high until ``report_tlast``:
+one cycle after the decoder is ready, and it then stays high until
+``report_tlast``:
 
 - the core is out of reset and its configuration has been replayed from the
   APB side (see Resets);
@@ -289,7 +293,13 @@ and it then stays high until ``report_tlast``:
 - the reducer holds a free row for this report's metrics.
 
 The configuration that a report uses (``UNITS``, ``K0``) is the one in force
-in the cycle in which its header is accepted.
+in the cycle after its header is accepted at the pins, when the decoder takes
+the header from the report slice.
+
+If ``CTRL.ENABLE`` falls in the core in one of the two cycles before a
+header is accepted, the header waits in the report slice and
+``report_tready`` can fall before ``report_tlast``. The report goes on once
+``ENABLE`` is 1 again.
 
 Metric stream
 -------------
@@ -356,9 +366,12 @@ the copy of the same slot never overlap:
   returns the new precoder (or the old one).
 
 ``request_tready`` is high whenever the core is out of reset, its
-configuration has been replayed, and no readout is waiting or in flight.
-With no other readout in flight and no copy of the slot in progress, the
-first beat leaves at most 14 cycles after the request was accepted.
+configuration has been replayed, and no readout is waiting or in flight. It
+rises one cycle after the readout controller is free and falls in the cycle
+after a request is accepted. With no other readout in flight and no copy of
+the slot in progress, the first beat leaves at most 14 cycles after the
+request was accepted. Each of the two stream slices of the readout takes one
+of those cycles.
 
 APB registers
 -------------
@@ -413,11 +426,15 @@ in their own domain. ``test_mode`` bypasses both synchronizers.
 
 A core reset alone clears every slot (none is resident), drops any report,
 readout or metric row in progress, and sets ``report_tready``,
-``request_tready``, ``metric_tvalid`` and ``precoder_tvalid`` low. The APB
-side keeps running and keeps its register values. Once the core leaves
-reset it asks the APB side to replay every register, and its ports stay not
-ready until the replay has arrived. ``STATUS.CORE_READY`` reads 0 until
-then and ``ERRORS`` restarts from zero.
+``request_tready``, ``metric_tvalid`` and ``precoder_tvalid`` low. These four
+come from flops of the stream slices, which clear at the first rising edge of
+``core_clk`` after ``core_rst_n`` falls, since both core reset synchronizers
+assert at once. The metric slice takes the reset synchronized at the east
+end, the other three the one at the west end. The APB side keeps running
+and keeps its register values. Once the core leaves reset it asks the APB
+side to replay every register, and its ports stay not ready until the replay
+has arrived. ``STATUS.CORE_READY`` reads 0 until then and ``ERRORS``
+restarts from zero. Each ``tready`` rises one cycle after its unit is ready.
 
 An APB reset alone returns the registers to their reset values, holds
 ``apb_pready`` low while it lasts, and then replays every register to the

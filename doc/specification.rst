@@ -22,7 +22,7 @@ Levels, clocks and modes
      - Value
    * - Top level
      - ``csir_top``
-     - report decoder, broadcast spine, reduction chain, reducer, readout controller, APB registers
+     - stream slices, report decoder, broadcast spine, reduction chain, reducer, readout controller, APB registers
    * - Partition
      - ``csir_part``, instances ``u_part0`` to ``u_part7``
      - partition k owns frequency units 5k to 5k+4
@@ -54,10 +54,11 @@ Data flow
 A report passes through the following steps. Each step of one report can
 overlap the pass of the report before it.
 
-1. The **report decoder** takes the report once it is admitted (interface
-   specification, Acceptance of a report), checks it, and unpacks it into a
-   record of seven 128-bit words. A report that fails a check is dropped at
-   its last beat.
+1. The **report slice** at the pins takes the report once the decoder has
+   admitted it (interface specification, Acceptance of a report). One cycle
+   later the **report decoder** takes each beat from the slice, checks the
+   report, and unpacks it into a record of seven 128-bit words. A report
+   that fails a check is dropped at its last beat.
 2. The **broadcast spine** carries the record words, then a start-report
    command, west to east with one register stage per partition. Every
    partition writes the record into its beam table.
@@ -78,11 +79,78 @@ overlap the pass of the report before it.
    working copy into the report's own slots in the banks, which the pass
    skips.
 7. The **reducer** at the east end accumulates each pair's powers over the
-   units, forms the metrics from the norms, and sends the row.
+   units, forms the metrics from the norms, and sends the row through the
+   **metric slice**.
 
-Readout requests go to the **readout controller** at the west end of the
-south band, which asks the partitions for the slot's words in unit order
-and streams them out.
+Readout requests pass the **request slice** to the **readout controller** at
+the west end of the south band, which asks the partitions for the slot's
+words in unit order and streams them out through the **precoder slice**.
+
+Stream ports
+------------
+
+Each stream passes a register slice (``stream_slice``) between its pins and
+the unit beside it. A slice holds an output register and a skid register.
+The output register drives the far side, and the skid register takes the
+beat that arrives in the cycle in which the far side stalls. The slice's
+``s_tready`` is a register, low while the skid is full. Every stream input
+therefore meets one register at the pins, and every stream output comes
+straight from a register, ``tready`` included. An output port's ``tready``
+reaches only the slice's control registers and the enables of its output
+register. A slice passes one beat a cycle when neither side stalls, and it
+adds one cycle of latency.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Stream
+     - Unit beside it
+     - Payload
+     - Reset
+     - Packet admission
+   * - ``u_report_slice``
+     - ``report_*``, in
+     - report decoder
+     - ``tkeep``, ``tdata``, ``tlast`` (73 bits)
+     - west
+     - yes
+   * - ``u_request_slice``
+     - ``request_*``, in
+     - readout controller
+     - ``tdata`` (8 bits), every request a packet of one beat
+     - west
+     - yes
+   * - ``u_precoder_slice``
+     - ``precoder_*``, out
+     - readout controller
+     - ``tdata``, ``tlast`` (129 bits)
+     - west
+     - no
+   * - ``u_metric_slice``
+     - ``metric_*``, out
+     - reducer
+     - ``tdata``, ``tlast`` (65 bits)
+     - east
+     - no
+
+The valid, ready and skid flags and the output ``tlast`` are reset. The data
+registers are not, like the rest of the datapath.
+
+The two input slices admit packets on behalf of their units, because a plain
+slice would take a header or a request that the unit has not admitted and
+hold it at the pins. Between packets the input opens only while the slice is
+empty and the unit's own ready is high, one cycle after the unit, and it
+closes in the cycle after a beat with ``tlast``. Within a report the input
+stays open while the skid is empty. The decoder takes one beat a cycle, so
+the skid stays empty.
+
+The report skid fills only when ``CTRL.ENABLE`` falls in the core in one of
+the two cycles before a header is accepted at the pins. The header then waits
+in the slice, and ``report_tready`` falls once the skid holds the next beat.
+The report goes on when the decoder admits it again. The request skid never
+fills, because only a reset takes the readout controller's ready away while a
+request is on its way.
 
 Arithmetic
 ----------
@@ -393,6 +461,8 @@ Throughput and latency
 
    * - Step
      - Cycles at five lanes
+   * - Report slice, pins to decoder
+     - 1
    * - Header to last beat of a rank-2 report with 24 coefficients a layer
      - 9
    * - Checks, record words on the spine, start report at partition 7
@@ -403,11 +473,52 @@ Throughput and latency
      - 800
    * - Last product to row end: square, chain, accumulate, metric, output
      - about 40
+   * - Metric slice, reducer to pins
+     - 1
    * - ``report_cycles``
-     - about 970, limit 1,000
+     - about 975, limit 1,000
 
 A new report is admitted in the last ``ADMIT_WINDOW`` (100) cycles of the
 previous pass, so back-to-back reports follow about one per 820 cycles.
+
+Each stream slice adds one cycle to the figure of its stream. The pass keeps
+its 800 cycles.
+
+.. list-table:: Cost of the stream slices
+   :header-rows: 1
+
+   * - Slice
+     - ``report_cycles``
+     - ``readout_cycles``
+   * - Report
+     - 1
+     - 0
+   * - Request
+     - 0
+     - 1
+   * - Precoder
+     - 0
+     - 1
+   * - Metric
+     - 1
+     - 0
+   * - All four, workload run of the testbench
+     - 973 before, 975 after
+     - 10 before, 11 after
+
+A readout's bank reads wait for the cycles that the correlator leaves free,
+so a readout's figure moves by a cycle either way with its phase against the
+pass. In the workload run the two readout slices raised the figure by one.
+The report slice also lengthens the period of back-to-back reports by two
+cycles, one of latency and one because its input opens a cycle after the
+decoder is ready.
+
+The first beat of a readout leaves at most 14 cycles after the request is
+accepted at the pins. The request slice takes one cycle, the controller
+three to put the first request at the partition's pins, the partition at most
+``RD_LAT_MAX`` (8), the controller's output register one and the precoder
+slice one. The bound meets the limit of 14 with nothing to spare, while the
+testbench measures at most 11.
 
 The lead holds for K0 up to 32 because the expander writes unit 0 group by
 group, both layers interleaved, and the first round reads group g only at
@@ -421,9 +532,10 @@ All registers use a synchronous reset, because no ASAP7 scan flop has an
 asynchronous one. The reset synchronizers at the top are the only
 asynchronous-reset flops, and ``test_mode`` bypasses them. There are three:
 one for ``apb_rst_n``, and two for ``core_rst_n``, one at each end of the
-strip. The west one resets the decoder, scheduler and readout controller and
-travels with the spine, one register stage per partition, to the partitions.
-The east one resets the reducer, so that ``metric_tvalid`` falls with the pin
+strip. The west one resets the decoder, scheduler, readout controller and
+the report, request and precoder slices, and travels with the spine, one
+register stage per partition, to the partitions. The east one resets the
+reducer and the metric slice, so that ``metric_tvalid`` falls with the pin
 and not eight stages later, without a gate across the strip.
 
 The APB side owns the configuration. After each reset of either domain the
@@ -432,12 +544,13 @@ request and acknowledge handshake, and the core takes a report's
 configuration from the shadow registers when it accepts the header. Core
 status returns to the APB side through synchronizers.
 
-Every flop except those of the synchronizers is a scan flop. Chains hold at
-most 450 flops when first stitched (the requirement is 500, and the rest is
-room for the ECO), never mix clock domains, and never end on a
-synchronizer's first stage. Clock gates use the ASAP7 ICG cell with its test
-enable on ``scan_en``. They gate idle lanes, the combiner, the expander and
-the readout path.
+Every flop except those of the synchronizers is a scan flop. The partition's
+chains hold at most 450 flops when first stitched. The top's held 449 before
+the stream slices, which add about 560 flops, so they will hold about 475
+(the requirement is 500, and the rest is room for the ECO). Chains never mix
+clock domains and never end on a synchronizer's first stage. Clock gates use
+the ASAP7 ICG cell with its test enable on ``scan_en``. They gate idle lanes,
+the combiner, the expander and the readout path.
 
 SRAMs, clock gates and synchronizers sit behind wrappers (``sram_256x128``,
 ``sram_256x64``, ``regfile_128x64``, ``clock_gate``, ``sync_cell``).
@@ -462,10 +575,12 @@ size and margin.
 The top is a strip of 1,566 by 156.6 um (245,236 um2, 10:1). The eight partitions stand in
 one row with 10.4 um channels, between a 21 um band along the north edge
 (spine, reduction chain, clock trunk) and one along the south edge (readout
-spine). The decoder, scheduler, APB registers and the west reset synchronizer
-fill the west end, the reducer and the east reset synchronizer the east end,
-and the readout controller sits in the south band under ``u_part0``. Signals
-route up to M7; M7 straps join the partitions' M6 supply pins, and an M8/M9
+spine). The report slice, decoder, scheduler, APB registers and the west
+reset synchronizer fill the west end, with the request and precoder slices
+in its south corner beside their pins. The reducer, the metric slice and the
+east reset synchronizer fill the east end, and the readout controller sits in
+the south band under ``u_part0``.
+Signals route up to M7; M7 straps join the partitions' M6 supply pins, and an M8/M9
 mesh ends in M9 straps that are the top's supply pins. The layout of the top
 (doc/top_layout.rst) derives each size.
 

@@ -5,11 +5,12 @@ The top is a strip about ten times as long as it is high. The eight copies of
 ``csir_part`` stand in one row across its middle, with a routing channel
 between each pair. A band of standard cells runs along the north edge (the
 broadcast spine, the reduction chain and the clock trunk) and another along
-the south edge (the readout spine). The decoder, scheduler, APB registers and
-the west reset synchronizer fill the west end, and the reducer with its own
-reset synchronizer fills the east end. The readout controller sits in the
-south band under ``u_part0``, with its port registers in the west end beside
-their pins.
+the south edge (the readout spine). The report slice, decoder, scheduler,
+APB registers and the west reset synchronizer fill the west end, and the
+reducer with the metric slice and its own reset synchronizer fills the east
+end. The readout controller sits in the south band under ``u_part0``, and the
+request and precoder slices, which hold its port registers, sit in the west
+end beside their pins.
 
 You build the layout with the make targets below, from the repository's root.
 Each stage keeps a database under ``build/csir_top/`` and runs again only when
@@ -99,22 +100,22 @@ Fences hold the units to their places during global placement.
      - Cells
      - Box
    * - West end
-     - decoder, scheduler, configuration crossing, APB registers, west and APB reset synchronizers
+     - report slice, decoder, scheduler, configuration crossing, APB registers, west and APB reset synchronizers
      - west end, stopping 6 um short of ``u_part0``
    * - East end
-     - reducer, east reset synchronizer
+     - reducer, metric slice, east reset synchronizer
      - east end
    * - Readout
      - readout controller
      - south band from the west edge to the east edge of ``u_part0``
    * - Readout ports
-     - ``precoder_t*`` and ``request_tready`` registers
+     - request and precoder slices
      - south-west corner of the west end
    * - Stage k
      - spine and chain stage of partition k
      - north band above ``u_partk``, to the middle of the channels
 
-The readout's port registers are cut out of the readout fence because the
+The request and precoder slices have a fence of their own because the
 400 ps budget of those ports can't also carry 180 um of wire from under
 ``u_part0``. Without the stage fences, timing-driven placement once put the
 last bit of a chain stage 650 um east of its partition.
