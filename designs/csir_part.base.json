@@ -54,6 +54,7 @@
       "rtl/top/report_scheduler.sv",
       "rtl/top/row_store.sv",
       "rtl/top/spine_stage.sv",
+      "rtl/top/stream_slice.sv",
       "tb/csir_tb.sv"
     ],
     "inc": [],

@@ -54,6 +54,7 @@
       "build/eco/rtl/top/report_scheduler.sv",
       "build/eco/rtl/top/row_store.sv",
       "build/eco/rtl/top/spine_stage.sv",
+      "build/eco/rtl/top/stream_slice.sv",
       "tb/csir_tb.sv"
     ],
     "inc": [],

@@ -36,7 +36,8 @@
     "rtl/top/report_decoder.sv",
     "rtl/top/report_scheduler.sv",
     "rtl/top/row_store.sv",
-    "rtl/top/spine_stage.sv"
+    "rtl/top/spine_stage.sv",
+    "rtl/top/stream_slice.sv"
   ],
   "inc": [],
   "clocks": [
