@@ -23,7 +23,7 @@ signed off.** The limits of 1.2 are those of 1.1 with the core clock at
 | Gap of release 1.1's layouts, by class | measured: partition −64.4 ps, top −67.1 ps | `runs/12-gap-at-813.rst` |
 | `csir_part`, base | every check of the sign-off command passes but `record`, which compares with the figures recorded for 1.1: setup +27.1 ps at SS, hold +9.8 ps, 29,277 synthesized cells, 63.6 mW, SLVT 9.5% | `signoff run` without `--record` on `make part-final` at eeaa309 (not a `make signoff` run) |
 | `csir_top`, base | open: the layout's own final timing reads −45.8 ps setup and −41.6 ps hold, on the ports' paths (the ready inputs fan out to many enables, and the tree's 720 to 870 ps of insertion costs port paths about 40 ps of derate each way); flat timing −22.5 ps setup, −30.2 ps hold | layout run on the constraints of 7c69f9e, flat run on those of the next commit |
-| Register slices at the four AXI4-Stream ports, and the decoder's prefix sums in two stages | in the RTL: bench passes in all twelve runs on both simulators, `report_cycles` 975 and `readout_cycles` 11 (readout's worst case by design is 14, the limit); the top has not been laid out with them, its chains (about 475 flops) exceed the planned 450, and the change has had no independent review, so `doc/design_review.rst` has no rows for it yet | `make bench` on the RTL |
+| Register slices at the four AXI4-Stream ports, and the decoder's prefix sums in two stages | in the RTL: bench passes in all twelve runs on both simulators, `report_cycles` 975 and `readout_cycles` 11 (readout's worst case by design is 14, the limit); the top has not been laid out with them, its chains (about 475 flops) exceed the planned 450, and the change has had no independent review, so `doc/design_review.rst` has no rows for it yet | the sign-off's function checks (bench, coverage, mutants) on the top's RTL, run by CI |
 | ECO revision, `make signoff`, release runs, hand-off at 813.8 ps | not run | |
 
 Release 1.1 below stays the signed-off release, at 904.2 ps, from its
