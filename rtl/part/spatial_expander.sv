@@ -66,7 +66,17 @@ module spatial_expander (
   logic signed [21:0] x2_imag [4];
   logic [3:0]  x2_negate;
 
-  assign active = issuing | load | load_delay1 | load_delay2 | x1_valid | x2_valid | ~rst_n;
+  logic        x3_valid;
+  logic        x3_layer;
+  logic [2:0]  x3_group;
+  logic [2:0]  x3_unit;
+  logic        x3_word_end;
+  logic        x3_report_end;
+  logic signed [22:0] x3_weight_i;
+  logic signed [22:0] x3_weight_q;
+  logic [2:0]  x3_shift;
+
+  assign active = issuing | load | load_delay1 | load_delay2 | x1_valid | x2_valid | x3_valid | ~rst_n;
 
   clock_gate u_gate (
     .clk         (clk),
@@ -133,7 +143,7 @@ module spatial_expander (
     end
   end
 
-  // Normalization shift, taken when the unit's first port reaches the last stage
+  // Normalization shift, taken when the unit's first port reaches stage X2
   // The bounds stay valid for several cycles after the load because a walk restarts
   // them only with its first finished row.
   function automatic logic [2:0] shift_of(input logic [6:0] both);
@@ -241,9 +251,11 @@ module spatial_expander (
     if (!rst_n) begin
       x1_valid <= 1'b0;
       x2_valid <= 1'b0;
+      x3_valid <= 1'b0;
     end else begin
       x1_valid <= issuing;
       x2_valid <= x1_valid;
+      x3_valid <= x2_valid;
     end
   end
 
@@ -317,30 +329,44 @@ module spatial_expander (
     end
   end
 
-  // Stage X2, sum of the beams and normalization shift
+  // Stage X2, sum of the beams
   logic signed [22:0] weight_i;
   logic signed [22:0] weight_q;
   /* verilator lint_off UNUSEDSIGNAL */
   logic signed [22:0] scaled_i;
   logic signed [22:0] scaled_q;
   /* verilator lint_on UNUSEDSIGNAL */
-  logic [2:0]         unit_shift;
 
   // A negated real part is its complement plus one
   assign weight_i = 23'($signed(x2_real[0] ^ {22{x2_negate[0]}})) + 23'($signed(x2_real[1] ^ {22{x2_negate[1]}}))
                   + 23'($signed(x2_real[2] ^ {22{x2_negate[2]}})) + 23'($signed(x2_real[3] ^ {22{x2_negate[3]}}))
                   + 23'(x2_negate[0]) + 23'(x2_negate[1]) + 23'(x2_negate[2]) + 23'(x2_negate[3]);
   assign weight_q = 23'(x2_imag[0]) + 23'(x2_imag[1]) + 23'(x2_imag[2]) + 23'(x2_imag[3]);
-  assign unit_shift = shift[x2_layer];
-  assign scaled_i = weight_i >>> (4'd5 + {1'b0, unit_shift});
-  assign scaled_q = weight_q >>> (4'd5 + {1'b0, unit_shift});
+
+  // Stage X3, normalization shift. The register between the sum and the
+  // shift leaves the quantizer's stage the setup slack that its rounding ECO
+  // needs. The unit's shift is taken with its port, since the next unit's
+  // shift replaces it when that unit's first port reaches stage X2.
+  always_ff @(posedge gclk) begin
+    x3_layer <= x2_layer;
+    x3_group <= x2_group;
+    x3_unit <= x2_unit;
+    x3_word_end <= x2_word_end;
+    x3_report_end <= x2_report_end;
+    x3_weight_i <= weight_i;
+    x3_weight_q <= weight_q;
+    x3_shift <= shift[x2_layer];
+  end
+
+  assign scaled_i = x3_weight_i >>> (4'd5 + {1'b0, x3_shift});
+  assign scaled_q = x3_weight_q >>> (4'd5 + {1'b0, x3_shift});
   assign v_i = scaled_i[10:0];
   assign v_q = scaled_q[10:0];
-  assign v_valid = x2_valid;
-  assign v_layer = x2_layer;
-  assign v_group = x2_group;
-  assign v_unit = x2_unit;
-  assign v_word_end = x2_word_end;
-  assign v_report_end = x2_report_end;
+  assign v_valid = x3_valid;
+  assign v_layer = x3_layer;
+  assign v_group = x3_group;
+  assign v_unit = x3_unit;
+  assign v_word_end = x3_word_end;
+  assign v_report_end = x3_report_end;
 
 endmodule
