@@ -16,19 +16,26 @@ module stream_slice #(
   input  logic             m_admit
 );
 
-  logic             out_free;
   logic             accept;
-  logic             skid_valid;
-  logic             skid_next;
-  logic             skid_last;
-  logic [WIDTH-1:0] skid_data;
+  logic             take;
+  logic             full;
+  logic             full_next;
+  logic             valid_next;
   logic             ready_next;
+  logic             write_index;
+  logic             read_index;
+  logic [WIDTH-1:0] entry_data [2];
+  logic             entry_last [2];
 
-  assign out_free = !m_tvalid || m_tready;
+  // Two entries, written and read in turn. The output reads the entry that
+  // read_index names, so m_tready reaches only the control registers below
+  // and not the payload, which keeps its hold path at the pins short.
   assign accept = s_tvalid && s_tready;
+  assign take = m_tvalid && m_tready;
 
-  // Catch the beat that arrives while the output is held
-  assign skid_next = skid_valid ? !out_free : accept && !out_free;
+  // Occupancy after this cycle
+  assign full_next = full ? !take : accept && m_tvalid && !take;
+  assign valid_next = full || accept || (m_tvalid && !take);
 
   // Input side
   // With packet admission the input opens between packets only while the
@@ -49,41 +56,53 @@ module stream_slice #(
     end
 
     assign ready_next = (accept ? !s_tlast : in_packet)
-      ? !skid_next
-      : !accept && !skid_valid && !m_tvalid && m_admit;
+      ? !full_next
+      : !accept && !full && !m_tvalid && m_admit;
   end else begin : g_stream
     logic unused_admit;
 
     assign unused_admit = m_admit;
-    assign ready_next = !skid_next;
+    assign ready_next = !full_next;
   end
 
   // Control
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       s_tready <= 1'b0;
-      skid_valid <= 1'b0;
+      full <= 1'b0;
       m_tvalid <= 1'b0;
-      m_tlast <= 1'b0;
+      write_index <= 1'b0;
+      read_index <= 1'b0;
     end else begin
       s_tready <= ready_next;
-      skid_valid <= skid_next;
-      if (out_free) begin
-        m_tvalid <= skid_valid || accept;
-        m_tlast <= skid_valid ? skid_last : s_tlast;
+      full <= full_next;
+      m_tvalid <= valid_next;
+      if (accept) begin
+        write_index <= !write_index;
+      end
+      if (take) begin
+        read_index <= !read_index;
       end
     end
   end
 
   // Payload
   always_ff @(posedge clk) begin
-    if (s_tready) begin
-      skid_data <= s_tdata;
-      skid_last <= s_tlast;
-    end
-    if (out_free) begin
-      m_tdata <= skid_valid ? skid_data : s_tdata;
+    if (!rst_n) begin
+      entry_last[0] <= 1'b0;
+      entry_last[1] <= 1'b0;
+    end else if (accept) begin
+      entry_last[write_index] <= s_tlast;
     end
   end
+
+  always_ff @(posedge clk) begin
+    if (accept) begin
+      entry_data[write_index] <= s_tdata;
+    end
+  end
+
+  assign m_tdata = entry_data[read_index];
+  assign m_tlast = entry_last[read_index];
 
 endmodule
