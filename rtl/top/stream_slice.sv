@@ -87,17 +87,20 @@ module stream_slice #(
   end
 
   // Payload
+  // The free entry takes the input whenever s_tready is high, so s_tvalid
+  // at the pins also reaches only the control registers. A cycle without a
+  // beat writes nothing that is ever read, since write_index stays.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       entry_last[0] <= 1'b0;
       entry_last[1] <= 1'b0;
-    end else if (accept) begin
+    end else if (s_tready) begin
       entry_last[write_index] <= s_tlast;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (accept) begin
+    if (s_tready) begin
       entry_data[write_index] <= s_tdata;
     end
   end
