@@ -17,10 +17,12 @@ module stream_slice #(
 );
 
   logic             accept;
-  logic             take;
   logic             full;
   logic             full_next;
   logic             valid_next;
+  (* keep *) logic  full_held;
+  (* keep *) logic  valid_held;
+  (* keep *) logic  read_taken;
   logic             ready_next;
   logic             write_index;
   logic             read_index;
@@ -31,11 +33,17 @@ module stream_slice #(
   // read_index names, so m_tready reaches only the control registers below
   // and not the payload, which keeps its hold path at the pins short.
   assign accept = s_tvalid && s_tready;
-  assign take = m_tvalid && m_tready;
 
   // Occupancy after this cycle
-  assign full_next = full ? !take : accept && m_tvalid && !take;
-  assign valid_next = full || accept || (m_tvalid && !take);
+  // Each term is worked out for a held output beat first and then takes
+  // m_tready in one last gate. The ready input then has paths of the same
+  // depth to every register it reaches, so hold padding at the pin costs
+  // its setup the least.
+  assign full_held = full || (accept && m_tvalid);
+  assign valid_held = full || accept || m_tvalid;
+  assign read_taken = read_index ^ m_tvalid;
+  assign full_next = full_held && !m_tready;
+  assign valid_next = m_tready ? full || accept : valid_held;
 
   // Input side
   // With packet admission the input opens between packets only while the
@@ -80,9 +88,7 @@ module stream_slice #(
       if (accept) begin
         write_index <= !write_index;
       end
-      if (take) begin
-        read_index <= !read_index;
-      end
+      read_index <= m_tready ? read_taken : read_index;
     end
   end
 
