@@ -8,7 +8,9 @@ set assignment_file [flow_setting ECO_ASSIGNMENT $build_dir/spare_assignment.txt
 if {[file normalize [file dirname $base_odb]] eq [file normalize $build_dir]} {
   error "the ECO would write over the base in $build_dir"
 }
-set expected_flops {u_builder.u_quantizer.held_[iq]\[[0-3]\]\[2\]\$_DFF_P_}
+# The rounding reads bit 2 of the held values, which the base drops, and
+# through the shift bit 7 of the expander's registered sums
+set expected_flops {u_builder.u_quantizer.held_[iq]\[[0-3]\]\[2\]\$_DFF_P_|u_builder.u_expander.x3_weight_[iq]\[7\]\$_DFF_P_}
 
 read_corners
 load_clocked_stage $base_odb $sdc_file
@@ -46,11 +48,11 @@ foreach inst [$block getInsts] {
   dict set base_places [$inst getName] [list {*}[$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
 }
 
-# Stop on any new register but bit 2 of the held values
+# Stop on any new register but those that the rounding reads
 foreach flop $eco_flops {
   lassign $flop name master
-  if {![regexp "^$expected_flops\$" $name]} {
-    error "the ECO netlist adds register $name, and only bit 2 of the held values may be new"
+  if {![regexp "^($expected_flops)\$" $name]} {
+    error "the ECO netlist adds register $name, and only bit 2 of the held values and bit 7 of the sums may be new"
   }
 }
 flow_step "[llength $eco_flops] registers, [llength $eco_cells] cells and [llength $eco_endpoints] D pins to take in"
@@ -90,14 +92,21 @@ proc distance {a b} {
   return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
 }
 
-# Take the pool's spare flop nearest each new register's bit-3 neighbour.
-# Spare flops run on a free clock, so each taken flop moves to its
-# neighbour's clock net, behind the held values' clock gate.
+# Take the pool's spare flop nearest each new register's neighbour, the
+# register of the next bit. Spare flops run on a free clock, so each taken
+# flop moves to its neighbour's clock net, behind the same clock gate.
+proc neighbour_of {name} {
+  if {![regexp {^(.*)\[([0-9]+)\]\$(_DFF_P_)$} $name -> stem bit suffix]} {
+    error "no bit index in $name"
+  }
+  return "$stem\[[expr {$bit + 1}]\]\$$suffix"
+}
+
 set flop_of [dict create]
 set clock_of [dict create]
 foreach flop $eco_flops {
   lassign $flop name master
-  set neighbour [instance_by_name [string map {{][2]$} {][3]$}} $name]]
+  set neighbour [instance_by_name [neighbour_of $name]]
   if {![regexp {^DFFHQNx([0-9]+)_ASAP7_75t_(.+)$} $master -> size vt]} {
     error "no scan twin for $master of $name"
   }
@@ -706,7 +715,7 @@ set held_to_word [lindex [find_timing_paths -path_delay max -from $held -to $wor
 flow_step [format "held to word setup slack %.1f ps" [get_property $held_to_word slack]]
 report_checks -path_delay max -from $held -to $words -format full_clock -fields {fanout slew}
 set new_flops [get_cells [lmap spare [dict values $flop_of] {$spare getName}]]
-flow_step [format "new held bit-2 registers: setup slack %.1f ps, hold slack %.1f ps" \
+flow_step [format "new registers: setup slack %.1f ps, hold slack %.1f ps" \
   [get_property [lindex [find_timing_paths -path_delay max -to $new_flops] 0] slack] \
   [get_property [lindex [find_timing_paths -path_delay min -to $new_flops] 0] slack]]
 set from_new [lindex [find_timing_paths -path_delay max -from $new_flops] 0]

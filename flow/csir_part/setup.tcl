@@ -58,7 +58,7 @@ set spare_group_kinds {INVx1 2 BUFx2 1 NAND2x1 1 NOR2x1 1 AND2x2 1 OR2x2 1 XOR2x
                        AOI21x1 1 OAI21x1 1 AOI22x1 1 OAI22x1 1 SDFHx1 1}
 set spare_pool_kinds {INVx1 104 AO32x1 80 OR2x2 51 OR3x1 42 NOR2x1 18 AO221x1 17 AO21x1 14
                       AOI22x1 12 OAI21x1 11 AND2x2 11 AOI21x1 11 NAND2x1 9 AO22x1 5 XOR2x1 5
-                      XNOR2x1 5 OAI22x1 4 BUFx2 8 SDFHx1 12}
+                      XNOR2x1 5 OAI22x1 5 BUFx2 8 SDFHx1 16}
 set pool_anchor {*u_quantizer.held_* *u_quantizer.word*}
 set pool_gap 20.0
 set spare_array {5 4}
@@ -66,29 +66,40 @@ set spare_group_side 4.0
 set spare_fill 0.35
 set spare_cluster 16
 
-# Time every path through the quantizer 120 ps short of the clock, so that
-# repair keeps the setup slack that its rounding ECO needs: the metal-only
-# rounding change of release 1.1 took 64 ps of the quantizer's slack (265.3
-# ps before, 201.4 ps after, at 904.2 ps), and 120 ps leaves it about as much
-# again. Only the flow sees this bound: the views and sign-off read the
-# constraints as they are.
-set eco_slack 120.0
+# Time every path through the quantizer 250 ps short of the clock, so that
+# repair keeps the setup slack that its rounding ECO needs (about 200 ps of
+# spare cells on the held values' inputs). Only the flow sees this bound:
+# the views and sign-off read the constraints as they are.
+set eco_slack 250.0
+
+# Time the expander's sums into their registers 90 ps short of the clock as
+# well. The rounding rebuilds bit 7 of each sum from the adder's low carries,
+# which lie on the sum's longest paths, and its drive-1 spares load them.
+set eco_sum_pattern {*u_expander.x3_weight_*}
+set eco_sum_slack 90.0
+
 proc keep_eco_slack {} {
-  global eco_pattern eco_slack
+  global eco_pattern eco_slack eco_sum_pattern eco_sum_slack
   set pins [get_pins -of_objects [get_cells $eco_pattern] -filter "direction != internal"]
   set period [get_property [get_clocks core_clk] period]
   set_max_delay [expr {$period - $eco_slack}] -through $pins
   flow_step "paths through [llength $pins] quantizer pins timed to [expr {$period - $eco_slack}] ps"
+  set sums [get_pins -of_objects [get_cells $eco_sum_pattern] -filter "direction == input && is_clock == 0"]
+  set_max_delay [expr {$period - $eco_sum_slack}] -to $sums
+  flow_step "paths to [llength $sums] sum register inputs timed to [expr {$period - $eco_sum_slack}] ps"
 }
 
 # Report the quantizer's own setup slack, on the constraints as they are
 proc report_eco_slack {} {
-  global eco_pattern eco_slack
+  global eco_pattern eco_slack eco_sum_pattern eco_sum_slack
   set pins [get_pins -of_objects [get_cells $eco_pattern] -filter "direction != internal"]
   set path [lindex [find_timing_paths -path_delay max -through $pins] 0]
   set slack [get_property $path slack]
   flow_step [format "quantizer setup slack %.1f ps, target %.0f" $slack $eco_slack]
   report_checks -path_delay max -through $pins -format end -group_path_count 10
+  set sums [get_pins -of_objects [get_cells $eco_sum_pattern] -filter "direction == input && is_clock == 0"]
+  set path [lindex [find_timing_paths -path_delay max -to $sums] 0]
+  flow_step [format "sum registers' setup slack %.1f ps, target %.0f" [get_property $path slack] $eco_sum_slack]
 }
 
 # Build the clock tree from SLVT buffers, priced on M5 rather than the
