@@ -80,6 +80,30 @@ flow_step "setup repair"
 repair_timing -setup -setup_margin $setup_margin
 flow_step "hold repair"
 repair_timing -hold -hold_margin $hold_margin
+
+# Pad the inputs that still miss hold again, with SLVT cells alone. Their
+# registers lie at the strip's ends, where the tree is mostly trunk wire and
+# comes late at FF against the mean, so their padding must grow the least
+# from FF to SS. Of the platform's buffers, SLVT ones do (1.65 against 1.9
+# for RVT). The router takes no library list, so the others are barred for
+# this repair alone.
+set late_inputs [inputs_missing_hold]
+set padding {}
+foreach port $late_inputs {
+  lappend padding {*}[input_hold_buffers $port]
+}
+if {[llength $padding]} {
+  remove_buffers {*}$padding
+}
+flow_step "took [llength $padding] hold buffers off [llength $late_inputs] inputs: $late_inputs"
+set barred [get_lib_cells $slow_corner_buffers]
+set_dont_use $barred
+repair_timing -hold -hold_margin $late_hold_margin -setup_margin $late_setup_margin
+unset_dont_use $barred
+foreach port $late_inputs {
+  report_checks -path_delay min -from [get_ports $port] -corner ff -format end
+  report_checks -path_delay max -from [get_ports $port] -corner ss -format end
+}
 detailed_placement
 improve_placement
 check_placement

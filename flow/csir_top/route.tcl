@@ -41,9 +41,15 @@ if {$repaired ne "" && $repaired ne "0"} {
 }
 check_antennas
 
-# Repair the last setup and hold misses on extracted wires
+# Repair the last setup and hold misses on extracted wires. The hold misses
+# left lie on the same input paths as in the tree's stage, so buffers take
+# SLVT cells alone here too.
 apply_cut_resistance
+set barred [get_lib_cells $slow_corner_buffers]
+set_dont_use $barred
 flow_hook csir_top_route_repair
+unset_dont_use $barred
+swap_input_paths_to_slvt $routed_setup_margin
 check_antennas
 
 global_connect

@@ -89,10 +89,88 @@ set clock_delay_step 20
 set setup_margin 10
 set hold_margin 8
 
+# Inputs that miss hold after the first repair are padded again in SLVT.
+# That repair leaves other endpoints at its margin, so the second one, with
+# a margin no larger, pads only what the first missed.
+set late_hold_margin 4
+set late_setup_margin 4
+set slow_corner_buffers {*/BUF*_ASAP7_75t_R */BUF*_ASAP7_75t_L */HB*_ASAP7_75t_R */HB*_ASAP7_75t_L}
+
+# Give the inputs whose paths miss hold at the fast corner
+proc inputs_missing_hold {} {
+  set ports {}
+  foreach port [all_inputs -no_clocks] {
+    set path [lindex [find_timing_paths -from $port -path_delay min -corner ff] 0]
+    if {$path ne "" && [get_property $path slack] < 0} {
+      lappend ports [get_full_name $port]
+    }
+  }
+  return $ports
+}
+
+# Swap the logic cells and capturing registers of input paths that keep
+# less setup slack at SS than the margin to their SLVT twins, which have
+# the same footprint and pins, so the wires stay. A swap that would leave
+# its path short of hold at FF is taken back. Hold buffers keep theirs.
+proc swap_input_paths_to_slvt {margin} {
+  set swapped 0
+  foreach port [all_inputs -no_clocks] {
+    foreach path [find_timing_paths -from $port -path_delay max -corner ss -group_path_count 8 \
+                    -endpoint_path_count 1 -slack_max $margin] {
+      foreach point [get_property $path points] {
+        set cell [get_cells -quiet -of_objects [get_property $point pin]]
+        if {[llength $cell] == 0} {
+          continue
+        }
+        set inst [[block] findInst [get_full_name $cell]]
+        if {$inst eq "NULL" || [string match hold* [$inst getName]]} {
+          continue
+        }
+        set name [[$inst getMaster] getName]
+        if {![regexp {^(.*)_ASAP7_75t_(R|L)$} $name -> base]} {
+          continue
+        }
+        set twin [[ord::get_db] findMaster ${base}_ASAP7_75t_SL]
+        if {$twin eq "NULL"} {
+          continue
+        }
+        set old [$inst getMaster]
+        $inst swapMaster $twin
+        set hold [lindex [find_timing_paths -through [get_pins -of_objects [get_cells [$inst getName]]] \
+                            -path_delay min -corner ff] 0]
+        if {$hold ne "" && [get_property $hold slack] < 0} {
+          $inst swapMaster $old
+        } else {
+          incr swapped
+        }
+      }
+    }
+  }
+  flow_step "swapped $swapped cells on input paths under $margin ps of setup slack to SLVT"
+}
+
+# Give the buffers and delay cells that hold repair put between an input
+# port and its first logic, following single loads only
+proc input_hold_buffers {port_name} {
+  set names {}
+  set net [[[block] findBTerm $port_name] getNet]
+  while {[llength [$net getITerms]] == 1} {
+    set inst [[lindex [$net getITerms] 0] getInst]
+    if {![string match hold* [$inst getName]]} {
+      break
+    }
+    lappend names [$inst getName]
+    set net [[$inst findITerm Y] getNet]
+  }
+  return $names
+}
+
 # Keep these margins in the last repair on extracted wires, for what
-# sign-off's extraction reads differently
-set routed_setup_margin 10
-set routed_hold_margin 6
+# sign-off's extraction reads differently. On the input paths at the east
+# end, sign-off read setup about 15 ps worse and hold 2 to 5 ps better than
+# this repair, so setup gets the larger margin.
+set routed_setup_margin 16
+set routed_hold_margin 3
 
 # Keep 10% of each slew limit in hand in the design repairs after the tree
 # and on extracted wires. On a net of 133 um that a setup repair had
