@@ -485,6 +485,46 @@ parasitics; only rows marked "sign-off" come from the sign-off command.
      - 0
      - not run
      - 0 cells added, removed, moved
+   * - `14 <14-ready-inputs.rst>`_ (14a)
+     - f99fe71
+     - csir_top
+     - final; sign-off timing only
+     - +13.0; +8.5 (sign-off)
+     - 0
+     - −29.5; −26.0 (sign-off, FF)
+     - 0
+     - not run
+     - not read
+   * - `14 <14-ready-inputs.rst>`_ (14g)
+     - 7747ba8
+     - csir_top
+     - final; sign-off timing only
+     - +19.0; +10.1 (sign-off)
+     - 0
+     - +1.1; +2.6 (sign-off, FF)
+     - 0
+     - not run
+     - not read
+   * - `eco-04 <csir_part-eco-04.rst>`_ (04a)
+     - 60f3f91
+     - csir_part, ECO
+     - final (metal-only); sign-off timing only
+     - −49.6 (sign-off, registered sums)
+     - not read
+     - not read
+     - 0
+     - not run
+     - 0 cells added, removed, moved
+   * - `eco-04 <csir_part-eco-04.rst>`_ (04c)
+     - b9c8935
+     - csir_part, ECO
+     - final (metal-only); sign-off timing only
+     - +26.6 (sign-off)
+     - 0
+     - +9.1 (sign-off)
+     - 0
+     - not run
+     - 0 cells added, removed, moved
    * - `make signoff <make-signoff-21f9b62.rst>`_
      - 21f9b62
      - csir_part, base

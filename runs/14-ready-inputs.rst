@@ -1,0 +1,101 @@
+Run 14: hold at the ready inputs
+================================
+
+Run 13 left ``metric_tready`` 18 to 34 ps short of hold at FF, while its
+paths kept only 8 to 50 ps of setup at SS. Each row below is one whole top
+layout (``make synth-top top-final``, eight layout threads) on the
+partition of the same commit, timed by ``signoff run signoff/csir_top.toml
+--only slack`` with its own ``--out`` (``clocks`` too in 14a). The
+build outputs are not committed.
+
+Causes and fixes
+----------------
+
+**The ready input fanned out to the payload.** The old slice loaded its
+output register under ``!m_tvalid || m_tready``, so ``metric_tready``
+reached 65 payload registers through a buffer tree. Its shortest path at FF
+went straight to an ``AO32x1``, its longest at SS through three rebuffers,
+so the window that hold padding had to fit in was the whole spread. The
+slice now holds two entries read in turn (commit f99fe71): the ready input
+reaches ``full``, ``m_tvalid``, ``s_tready`` and the read pointer only. Its
+input-side twin, ``s_tvalid`` on the write enables, was moved to the
+registered ``s_tready`` (3bdb5bc), and each control register's next state
+takes ``m_tready`` in one last gate (c09e3b5).
+
+**The padding was RVT.** After 14b the four registers' windows at SS were
+29 to 69 ps, but hold repair padded with RVT buffers before the input
+buffer, whose fall at SS is about 2.6 times their rise at FF once the
+derates are in. The flow now takes the padding off the inputs that still
+miss hold after the first repair and repairs them again with only SLVT
+buffers (delay 1.65 times from FF to SS in the library, against 1.9), in
+the tree stage and in the repair on extracted wires. The layout program's
+repair takes a library list but ignores it, so the other flavours are set
+dont_use for those repairs alone (log excerpt in ``tools/``).
+
+**The last picoseconds.** Sign-off read setup on these paths about 15 ps
+worse and hold 2 to 5 ps better than the flow's repair on extracted wires,
+so that repair now keeps 16 ps of setup and 3 ps of hold in hand (10 and 6
+before). Then the logic cells and capture registers of input paths under
+16 ps of setup at SS are swapped to SLVT twins on the routed database, six
+cells in 14g, each kept only if its path still meets hold at FF.
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Flow setup, hold
+     - Sign-off setup (SS), hold
+   * - 14a
+     - two-entry slice (f99fe71)
+     - +13.0 ps, −29.5 ps
+     - +8.5 ps, −26.0 ps at FF (4 ends, all ``metric_tready``); clocks pass
+   * - 14b
+     - write on ``s_tready``, ready in one last gate (c09e3b5)
+     - +11.8 ps, −19.5 ps
+     - +4.7 ps, −16.5 ps at FF
+   * - 14c
+     - second hold repair given a library list
+     - +15.1 ps, −17.4 ps
+     - not run: the list had no effect
+   * - 14d
+     - second hold repair with non-SLVT buffers barred, tree stage only
+     - +6.7 ps, +1.8 ps
+     - −7.5 ps on ``metric_tready`` to ``full``, +5.6 ps
+   * - 14e
+     - also in the repair on extracted wires
+     - +12.4 ps, +5.4 ps
+     - −2.4 ps, +7.5 ps
+   * - 14f
+     - routed margins 16 ps setup, 3 ps hold
+     - +13.3 ps, +3.7 ps
+     - −1.4 ps, +2.6 ps
+   * - 14g
+     - SLVT swap of the last input paths (7747ba8)
+     - +19.0 ps, +1.1 ps
+     - +10.1 ps, +2.6 ps: slack passes
+
+``csir_top-eco`` on 14g (``--only slack``) passes too, with the same
+figures. In 14g the worst setup path at SS ends in the request slice and the
+worst hold path at FF runs from ``scan_in[112]`` into the APB registers;
+in 14f the metric slice's ``full`` still led both lists::
+
+  14f  setup SS  -1.4 ps  metric_tready -> u_metric_slice.full
+       hold  FF  +2.6 ps  scan_in[112] -> u_apb_registers.prdata[20]
+  14g  setup SS +10.1 ps
+       hold  FF  +2.6 ps
+
+What stays open
+---------------
+
+Flat timing (``make flat-timing``) on 14g passes setup at SS (+11.7 ps) and
+both checks in shift mode, but reads hold at FF −1.1 ps on a path inside the
+report decoder (``nibble_prefix[0][4]`` to ``rank_index[1][2]``), where the
+sign-off's timing of the top reads +33.1 ps. On that path the flat run
+times the adder cell ``u_decoder._6173_`` at −8.1 ps from the same input
+slew at which the sign-off times it at +10.7 ps. The two read different
+extractions of the top (the flow's and the sign-off's own). The cause was
+not found; the row stands in ``signoff/pending``.
