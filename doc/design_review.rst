@@ -12,7 +12,15 @@ back-to-back reports, in the slices' resets, in the readout's worst case
 compared over all 78,125 combinations of nibble counts). It ran no timing,
 layout, scan or four-state simulation. The plan of the rounding ECO was reviewed the same
 way, before its layout script was written, by a reviewer who got only the
-requirements and the plan (E1 to E9). Each row gives the failing case as found, its
+requirements and the plan (E1 to E9). Two changes for 813.8 ps were
+reviewed by reviewers who had not written them: the expander's register
+between the beam sum and the normalization shift (X1 to X10) and the
+two-entry stream slice (S11 to S21). Both reviews ran the bench, the stream
+checks and the reset check, and directed simulations of their own (the
+expander against its previous RTL one cycle later over about 189,000 ports,
+the slice against its previous RTL over 1,200,000 cycles in two simulators,
+each also failing on deliberate faults). Those directed benches stayed in
+scratch folders and are not part of the repository. Each row gives the failing case as found, its
 severity, the fix that the specification now carries, and the test or run
 that covers it. Bench runs are named by their case (``+case=NAME``). Where
 the covering test or run has not passed yet, the last column says so; the
@@ -75,7 +83,7 @@ README's table of results gives the current state.
    * - R10
      - Without slack in the base quantizer stage the rounding ECO would need a register stage, 72 flops and about 144 hold buffers, over the 250-cell limit. Chains stitched near 500 flops left no room.
      - medium
-     - The base quantizer stage keeps at least 250 ps of setup slack at SS (120 ps from release 1.2 on, after the change took 64 ps in 1.1). Chains are stitched at no more than 450 flops (the top's at no more than 480 since the stream slices, row S8).
+     - The base quantizer stage keeps at least 250 ps of setup slack at SS (in release 1.2 behind a register between the expander's sum and its shift, row X8). Chains are stitched at no more than 450 flops (the top's at no more than 480 since the stream slices, row S8).
      - partition run 09: the quantizer's paths keep +273 ps at SS on sign-off's extraction; the partition's chains hold 432 or 433 flops and the top's at most 448 (floorplan and scan check)
    * - R11
      - With 14 um bands the strip was 1,264 um long and the decoder and reducer spilled into full bands.
@@ -132,6 +140,111 @@ README's table of results gives the current state.
      - high
      - The decoder raises its header strobe only for a header without ``report_tlast``, and the scheduler frees a reserved row on a drop only while a report is pending.
      - ``make stream-check``, scenario ``one_beat_report``
+   * - X1
+     - Two units loaded back to back with different normalization shifts: the next unit's shift is written in the same edge that moves the last port of the previous unit into stage X3.
+     - none
+     - The shift is registered with the port at X2, which reads the same value as the shift that the old RTL read combinationally there.
+     - ``make bench``; reviewer's directed bench (2,885 unit boundaries with a new shift)
+   * - X2
+     - Rank 1 and rank 2 units, the report's last unit, and the builder's word tags.
+     - none
+     - Every output of the expander comes from stage X3, so words and tags move together, one cycle later than before.
+     - ``make bench`` (``ranks``, ``workload``), assertion ``a_unit_free``
+   * - X3
+     - The last port after ``issuing`` falls, and the clock gate.
+     - none
+     - ``x3_valid`` is in the gate's enable and has the same reset as ``x1_valid`` and ``x2_valid``.
+     - ``make bench`` (gate checks), ``make reset-check``
+   * - X4
+     - The top starts a pass 100 cycles after a report starts. At rank 2 with K0 = 32 the last word of unit 0 is now written 17 cycles before the first round reads it (18 before).
+     - none
+     - The lead holds.
+     - reviewer's directed case with K0 = 32; no bench case reaches this worst case (X10)
+   * - X5
+     - The norm, the builder's busy flag and the copier against the lost cycle.
+     - none
+     - Each follows the data, not a fixed count.
+     - ``make bench`` assertions
+   * - X6
+     - The new data registers have no reset.
+     - none
+     - As in stages X1 and X2; every consumer is qualified by ``v_valid``.
+     - ``make reset-check``
+   * - X7
+     - The base drops bit 7 of both registered sums, which only the rounding reads (v[2] at shift 0), so the rounding adds two registers beside the eight held bits. The ECO script stopped on any new register but the held bits, and the pool held 12 spare flops, under 1.5 times ten.
+     - high
+     - The ECO takes both sums' bit 7 as new registers, each on the clock net of the next bit's register, and the pool holds 16 spare flops. A reserve of 90 ps on the sums keeps the adder's low carries, which the new cones load, from closing the base's setup.
+     - ECO stage (10 registers, 0 cells added or moved), ``make spare-use-eco``, sign-off of ``csir_part-eco``
+   * - X8
+     - The change's target, 250 ps of setup slack on the quantizer's stage, differed from the 120 ps that the documents gave for release 1.2.
+     - low
+     - The reserve is back at 250 ps, as in the plan, and the documents say so.
+     - partition layout (quantizer slack 352.6 ps at the final timing)
+   * - X9
+     - The expander grows by 43 registers (about three a chain).
+     - low
+     - The partition is laid out again; the floorplan and scan check counts its chains.
+     - ``make check-floorplan``, ``make scan-sim``
+   * - X10
+     - No bench case has rank 2 with K0 = 32, so the bench never comes near the 17-cycle lead margin of X4.
+     - low
+     - Not fixed: the sign-off command allows at most twelve bench runs, and all twelve are taken.
+     - none (listed as a weakness in the verification guide)
+   * - S11
+     - Back-to-back beats with ``m_tready`` high through the two-entry slice.
+     - none
+     - Each beat leaves one cycle after it was accepted, as from the old output register.
+     - ``make stream-check``; reviewer's side-by-side run
+   * - S12
+     - A stall with both entries full, and its release.
+     - none
+     - The held beat never changes while it stalls.
+     - ``make stream-check``; reviewer's side-by-side run
+   * - S13
+     - A stall released in the cycle a beat arrives.
+     - none
+     - The write goes to the free entry while the read pointer moves onto it.
+     - reviewer's side-by-side run
+   * - S14
+     - Packet admission between packets, with ``m_admit`` low and high, and one-beat packets.
+     - none
+     - The admission terms are the old ones with ``full`` for the old skid flag.
+     - ``make stream-check``; reviewer's side-by-side run
+   * - S15
+     - A reset in the middle of a packet with one or two beats inside.
+     - none
+     - Flags, both pointers and the entries' ``tlast`` are reset.
+     - ``make reset-check``; reviewer's side-by-side run
+   * - S16
+     - Entries written only on a beat tied ``s_tvalid`` at the pins to every payload bit (``report_tvalid`` reached 151 registers).
+     - medium
+     - The free entry takes the input whenever ``s_tready`` is high; the write pointer moves only on a beat.
+     - ``make stream-check``; side-by-side run of the fixed slice against the old one (six seeds, both modes)
+   * - S17
+     - ``precoder_tdata``, ``metric_tdata`` and their ``tlast`` now pass a multiplexer behind the read pointer, about 110 ps later at the pins.
+     - high until a layout cleared it
+     - The top's layout at 813.8 ps meets setup on these outputs; the interface specification says that they come from the slice's entries.
+     - sign-off of ``csir_top`` (slack)
+   * - S18
+     - The specification's Stream ports section still described an output register and a skid register.
+     - medium
+     - Rewritten for the two-entry slice.
+     - reading
+   * - S19
+     - After a reset the data outputs are unknown at the pins until beats have passed (``tvalid`` low).
+     - low
+     - Allowed by AXI4-Stream; the specification's reset sentence says so.
+     - reviewer's four-state count
+   * - S20
+     - Two more flops a slice, against top chains of 475 and 476 flops under a limit of 480.
+     - low
+     - The floorplan and scan check counts the chains of the new layout.
+     - ``make check-floorplan``
+   * - S21
+     - ``m_tready`` reaches four control registers, not five as first written.
+     - none
+     - The layout shows the gain: ``metric_tready`` meets hold at FF and setup at SS.
+     - sign-off of ``csir_top`` (slack)
    * - E1
      - Rounding reads v[2], but the routed base has no flop for bit 2 of the held values and no logic for v[2] in the expander, since synthesis dropped what nothing read. The plan's "no flop is added" could not hold.
      - high

@@ -10,7 +10,11 @@ an APB slave in its own clock domain.
 Every output is driven from a register, and no input reaches an output
 without passing a register. Each stream passes a register slice at the pins
 (specification, Stream ports), so every stream input meets one register,
-and ``report_tready`` and ``request_tready`` come straight from flops. All
+and every ``tvalid`` and ``tready`` output comes straight from a flop. The
+``tdata`` and ``tlast`` outputs of the precoder and metric streams are read
+from one of the slice's two entry registers through a multiplexer whose
+select is a register, so no input reaches them either. After a reset they
+are unknown until beats have passed, while ``tvalid`` is low. All
 streams follow AXI4-Stream: a beat moves in a cycle in which ``tvalid`` and
 ``tready`` are both high, and a source never withdraws ``tvalid`` or changes
 ``tdata`` before its beat has moved.

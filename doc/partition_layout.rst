@@ -190,14 +190,19 @@ spine registers, feed the beam table's write port and sit at its east edge
 (x 20 to 40 um, y 70 to 100 um), while the spine nets cross the strip on
 M5. The grid's north row of spare groups lies along the strip's south edge.
 
-The quantizer's paths must keep 120 ps of setup slack at SS for the
+The quantizer's paths must keep 250 ps of setup slack at SS for the
 rounding change, so the layout times every path through a quantizer cell to
-693.8 ps (the period less 120 ps). Release 1.1 kept 250 ps, and its change
+563.8 ps (the period less 250 ps). Release 1.1 kept 250 ps, and its change
 took 64 ps of it (265.3 ps before, 201.4 ps after, at 904.2 ps). At 813.8 ps
-a bound of 250 ps left repair stalled on a path that it could not reach, so
-120 ps keeps about twice what the change took. This bound is the flow's own: the views
-and sign-off read the constraints as they are, and the final report gives
-the quantizer's slack on them.
+the quantizer's stage could keep it only once the expander registered its
+beam sum ahead of the shift (stage X3): before that, the stage held about
+148 ps, and the change's cones, which start at the end of the adder, missed
+by 352 ps. Since the rounding also rebuilds bit 7 of the registered sums
+from the adder's low carries, which lie on the adder's longest paths, the
+layout times the paths into the sums' registers to 723.8 ps (90 ps short of
+the period) as well. These bounds are the flow's own: the views and sign-off
+read the constraints as they are, and the final report gives both slacks on
+them.
 
 Power grid
 ----------
@@ -315,8 +320,11 @@ which need 50 ps of hold.
      - 20 ps
      - sign-off times an input from the register nearest the mean clock arrival, and read these paths up to 13 ps below the estimate on the global routes
    * - Quantizer bound
-     - 120 ps
-     - the slack that the rounding ECO needs without a register stage
+     - 250 ps
+     - the slack that the rounding ECO needs on the held values' inputs and the word register's
+   * - Bound on the registered sums
+     - 90 ps
+     - the delay that the rounding's bit-7 cones add to the adder's low carries, with margin
    * - Setup miss allowed before the detailed route
      - 20 ps
      - about 2% of the period. Sign-off read setup 10 to 22 ps better than the global routes did.
@@ -433,9 +441,10 @@ never build or write them, so you must build the base partition first.
      - copies the summary of the proof into the checkout and tells whether the verdict changed
      - ``tools/eco_equivalence.txt`` in the checkout
 
-Synthesis keeps bits 2 of the held values, which the base dropped as
-unloaded, so the ECO adds eight registers (``held_i[0..3][2]`` and
-``held_q[0..3][2]``) besides the 64 cones of the word register.
+Synthesis keeps bits 2 of the held values and bit 7 of the expander's
+registered sums, which the base dropped as unloaded, so the ECO adds ten
+registers (``held_i[0..3][2]``, ``held_q[0..3][2]``, ``x3_weight_i[7]`` and
+``x3_weight_q[7]``) besides the 64 cones of the word register.
 ``scripts/eco_cones.py`` finds what to copy. It simulates both netlists on
 4,096 random patterns, with every register state and input the same on both
 sides, and walks back from each changed D pin. A signal that a base pin
@@ -450,12 +459,12 @@ The ECO stage then works on the routed base, and changes wires alone:
 
 1. It lists the pool's unused spares by kind. The array of groups stays for
    later fixes.
-2. It takes for each new register the pool's spare flop nearest its bit-3
-   neighbour, and moves that flop's clock pin onto the neighbour's leaf,
-   behind the held values' clock gate. The flop stays where it is in its
-   scan chain.
+2. It takes for each new register the pool's spare flop nearest its
+   neighbour, the register of the next bit, and moves that flop's clock pin
+   onto the neighbour's leaf, behind the same clock gate. The flop stays
+   where it is in its scan chain.
 3. It keeps each new gate in the part of the pool nearest the registers
-   that it feeds (a gate that feeds a new held register stays by it), takes
+   that it feeds (a gate that feeds a new register stays by it), takes
    for it the unused spare of its kind nearest the middle of the pins it
    joins, and then trades spares while that shortens the wires. It writes
    the assignment, with each new register's chain and position.
@@ -467,39 +476,43 @@ The ECO stage then works on the routed base, and changes wires alone:
 6. It writes the database, DEF, netlist and SPEF as the final stage does,
    then reports timing and the quantizer's paths.
 
-The stage stops if synthesis adds a register other than these eight, if a
+The stage stops if synthesis adds a register other than these ten, if a
 cone needs a kind that no pool spare offers, or if any cell was added,
 removed, moved or resized. ``scripts/eco_count.py`` counts the same against
 the base DEF, and ``make spare-use-eco`` checks that the pool held 1.5 times
 each kind that the ECO took.
 
-.. list-table:: Figures of the ECO on the base of partition run 11 (the flow's own timing)
+.. list-table:: Figures of the ECO on the base of release 1.2 (the flow's own timing, ``make part-eco`` on the layout of commit b9c8935)
    :header-rows: 1
 
    * - Figure
      - Value
      - Limit
    * - Spares taken
-     - 199 gates and 8 flops of the pool
-     - the pool's 429 cells
+     - 204 gates and 10 flops of the pool (35 in its west part, 169 in its east part)
+     - the pool's 424 cells
    * - Cells added, removed, moved, resized
      - 0, 0, 0, 0
      - 0 (the requirement allows 250 added and 1,200 moved)
-   * - Scan chains
-     - unchanged, 434 and 435 flops
+   * - Scan chains of the new registers
+     - chains 5 and 9, unchanged at 438 and 437 flops
      - 450
    * - Held to word setup slack at SS
-     - +193.0 ps
+     - +34.7 ps
      - 250 ps (the flow's bound)
+   * - Registered sums' setup slack at SS
+     - +20.5 ps (base +120.6 ps)
+     - 90 ps (the flow's bound)
    * - New registers at SS and FF
-     - +194.3 ps setup, +22.4 ps hold
+     - +106.7 ps setup, +23.9 ps hold
      - 0
    * - Quantizer's worst path at SS
-     - +193.0 ps (base +273 ps)
+     - +34.7 ps (base +352.6 ps)
      - 250 ps (the flow's bound)
 
-The quantizer's worst path misses the flow's 250 ps bound, which only keeps
-room for this change, and meets the clock. These are release 1.1's figures,
-at 904.2 ps. On the base of release 1.2, at 813.8 ps, the same change stays
-metal-only but its new registers miss setup by about 350 ps (run record
-csir_part-eco-03), which is open.
+The rounding takes far more of the quantizer's slack than in release 1.1
+(318 ps against 64 ps): on this base its increment maps to a ripple of ten
+drive-1 spares from the held values' registers to the word register, and
+the bit-7 cones take 100 ps of the sums' reserve. Both bounds only keep room
+for this change, and the ECO revision meets the clock. Release 1.1's figures,
+at 904.2 ps, are in its records (run record csir_part-eco-01).

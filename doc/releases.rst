@@ -91,7 +91,16 @@ supply grids. Changes against 1.1 so far:
   report and request slices open their port only between packets.
 - The report decoder adds its nibble counts in pairs in stage 1.
 - Synthesis runs at high effort.
-- The quantizer's setup reserve in the partition is 120 ps (250 ps in 1.1).
+- The spatial expander registers its beam sum ahead of the normalization
+  shift (stage X3), which adds one cycle between a unit's hand-over and its
+  working-copy words, so that the quantizer keeps its 250 ps setup reserve;
+  the registered sums keep a reserve of 90 ps. The rounding ECO adds ten
+  registers (eight in 1.1), and the spare pool holds 16 spare flops.
+- The slices hold two entries read in turn, so a ready input at the pins
+  reaches four control registers only.
+- Inputs that still miss hold after the first hold repair are padded again
+  with SLVT buffers, and the last input paths short of setup after routing
+  are swapped to SLVT.
 - The top's chains hold up to 480 flops (450 in 1.1).
 - The top's layout constraints keep no port margin of their own, and bound
   the east reset synchronizer by two core periods.

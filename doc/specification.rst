@@ -98,15 +98,20 @@ Stream ports
 ------------
 
 Each stream passes a register slice (``stream_slice``) between its pins and
-the unit beside it. A slice holds an output register and a skid register.
-The output register drives the far side, and the skid register takes the
-beat that arrives in the cycle in which the far side stalls. The slice's
-``s_tready`` is a register, low while the skid is full. Every stream input
-therefore meets one register at the pins, and every stream output comes
-straight from a register, ``tready`` included. An output port's ``tready``
-reaches only the slice's control registers and the enables of its output
-register. A slice passes one beat a cycle when neither side stalls, and it
-adds one cycle of latency.
+the unit beside it. A slice holds two entries, which are written and read
+in turn. ``s_tready`` and ``m_tvalid`` are registers, and ``s_tready`` is
+low while both entries are full. The free entry takes the input whenever
+``s_tready`` is high, and the write pointer moves on a beat. The far side
+reads ``tdata`` and ``tlast`` from the entry that a read pointer names.
+Every stream input therefore meets one register at the pins, and the
+``tvalid`` and ``tready`` outputs come straight from flops. An output
+port's ``tready`` reaches only four control registers (``full``,
+``m_tvalid``, ``s_tready`` and the read pointer), each through one last
+gate, and an input port's ``tvalid`` only the control registers and the
+write pointer. This keeps the ready input's paths short and of one depth,
+which the hold padding at the pins needs (see the top layout document). A
+slice passes one beat a cycle when neither side stalls, and it adds one
+cycle of latency.
 
 .. list-table::
    :header-rows: 1
@@ -142,8 +147,9 @@ adds one cycle of latency.
      - east
      - no
 
-The valid, ready and skid flags and the output ``tlast`` are reset. The data
-registers are not, like the rest of the datapath.
+The valid, ready and occupancy flags, both pointers and the entries'
+``tlast`` are reset. The data entries are not, like the rest of the
+datapath, so ``tdata`` is unknown after a reset until beats have passed.
 
 The two input slices admit packets on behalf of their units, because a plain
 slice would take a header or a request that the unit has not admitted and
@@ -151,8 +157,8 @@ hold it at the pins. A unit gives its slice an admission input
 (``m_admit``) apart from its ready (``m_tready``), which only moves beats.
 Between packets the input opens only while the slice is empty and the unit
 admits a packet, one cycle after the unit, and it closes in the cycle after a
-beat with ``tlast``. Within a report the input stays open while the skid is
-empty.
+beat with ``tlast``. Within a report the input stays open while the slice
+holds at most one beat.
 
 The decoder's admission is a register of the scheduler's ``admit``, low from
 a header's take until the decoder has finished the report. The decoder is
@@ -160,16 +166,17 @@ ready except from a report's last beat until it has finished that report, so
 it takes a header that the pins accepted in the next cycle, even if ``admit``
 has fallen since (``CTRL.ENABLE`` can fall in the core up to two cycles
 before the pins accept a header), and it samples ``UNITS`` and ``K0`` in that
-cycle. It then takes one beat a cycle, so the report skid never fills and
+cycle. It then takes one beat a cycle, so the report slice's second entry never
+fills and
 ``report_tready`` stays high until ``report_tlast``.
 
 The request slice admits a request while the readout controller's ready is
 high and the precoder slice holds no beat (``precoder_tvalid`` low, since its
-skid fills only behind a held output beat). A readout thus ends when its last
+second entry fills only behind a held output beat). A readout thus ends when its last
 beat has moved at the pins, and ``request_tready`` rises two cycles later.
 Without a stall at the precoder pins the slice empties in the cycle in which
-the controller's ready rises, so this costs no cycle. The request skid never
-fills, because only a reset takes the readout controller's ready away while a
+the controller's ready rises, so this costs no cycle. The request slice's second
+entry never fills, because only a reset takes the readout controller's ready away while a
 request is on its way.
 
 Arithmetic
@@ -235,8 +242,9 @@ With φ = (m1·n1 + m2·n2) mod 16, CS = COS80[5φ] and SN = SIN80[5φ]:
 
 The unit's shift comes from a bound on its weights. With
 B_P = Σ over l < L of (|cI[PL+l]| + |cQ[PL+l]|) and B = max(B_0, B_1), the
-shift is sh = max(0, bitlen(B) − 7). The expander hands the quantizer
-v = floor(w / 2^(5+sh)) for both wI and wQ. Because |w| ≤ 256·B < 2^(15+sh),
+shift is sh = max(0, bitlen(B) − 7). The expander registers w
+and hands the quantizer v = floor(w / 2^(5+sh)) for both wI and wQ in the
+next cycle. Because |w| ≤ 256·B < 2^(15+sh),
 v lies in −1024 to 1023, an 11-bit value with three fraction bits.
 
 Quantization
@@ -626,7 +634,10 @@ of each level, which ``make vt-share`` checks. Every clock buffer is SLVT,
 since the tree's insertion delay is paid again as derate on every port path,
 and the rest of the SLVT cells sit where the logic is deepest: the
 correlator's lanes and the expander in the partition, and the repeaters of
-the long wires at the top. The figures below come from ``make vt-share`` on
+the long wires at the top. At the top, the hold padding of inputs that the
+first hold repair leaves short is SLVT as well, since its delay grows the
+least from FF to SS, and so are the last cells of input paths that keep
+less than 16 ps of setup after routing (top layout document). The figures below come from ``make vt-share`` on
 both levels' layouts at commit e81256d (``make part-final top-final``).
 
 .. list-table::
@@ -742,6 +753,20 @@ only while the reset is known low, because the four-state simulator failed
 every run at an assertion that had armed under an unknown reset. The
 synthesized netlists of both levels stayed the same, byte for byte.
 
+Release 1.2 (813.8 ps) changed the RTL again, each change for a measured
+miss at the new period:
+
+- register slices at the four stream ports, for the ports' budgets, with
+  the fixes of their review (design review, S5 to S10);
+- a register between the expander's beam sum and its normalization shift
+  (stage X3), since the rounding's new registers missed setup by 352 ps
+  behind the sum and the shift (run record csir_part-eco-03). It adds 43
+  registers to each partition and one cycle between a unit's hand-over and
+  its working-copy words, with no change to the pass start or the bench
+  figures;
+- the slices in two entries, since ``metric_tready`` missed hold by up to
+  34 ps while it reached every payload register (run record 14).
+
 Size as placed
 --------------
 
@@ -822,7 +847,8 @@ The rounding change is synthesized onto the spare kinds alone (``INVx1``,
 ``BUFx2``, ``NAND2x1``, ``NOR2x1``, ``AND2x2``, ``OR2x2``, ``XOR2x1``,
 ``XNOR2x1``, ``AOI21x1``, ``OAI21x1``, ``AOI22x1``, ``OAI22x1``, ``AO21x1``,
 ``AO22x1``, ``AO221x1``, ``AO32x1``, ``OR3x1``). On the base of release
-1.1 it maps to about 199 gates and 8 flops. The partition's pool holds at
+1.1 it mapped to about 199 gates and 8 flops, on the base of release 1.2
+to 204 gates and 10 flops. The partition's pool holds at
 least 1.5 times each kind that the change needs. Its counts are 1.6 times
 the mapping at the time of planning, because each re-layout of the base
 moves the mapping by a few cells (the inverters that stand for inverted base
@@ -837,11 +863,11 @@ signals, and the gates into which they merge).
      - Cells
    * - ``csir_part``
      - 11 groups on a 5 by 4 grid over the core (points that fall on rows)
-     - 90 ``INVx1``, 51 ``AO32x1``, 38 ``AO221x1``, 38 ``OR3x1``, 32 ``NOR2x1``,
-       27 ``AO21x1``, 24 ``AND2x2``, 8 ``OAI21x1``, 5 each of ``AO22x1``,
-       ``OR2x2``, ``XOR2x1`` and ``XNOR2x1``, 4 each of ``AOI21x1``,
-       ``AOI22x1``, ``OAI22x1`` and ``NAND2x1``, 8 ``BUFx2``, 12 scan flops,
-       split over the parts below with at least 5 of each kind in each part
+     - 104 ``INVx1``, 80 ``AO32x1``, 51 ``OR2x2``, 42 ``OR3x1``, 18 ``NOR2x1``,
+       17 ``AO221x1``, 14 ``AO21x1``, 12 ``AOI22x1``, 11 each of ``OAI21x1``,
+       ``AND2x2`` and ``AOI21x1``, 9 ``NAND2x1``, 8 ``BUFx2``, 5 each of
+       ``AO22x1``, ``XOR2x1``, ``XNOR2x1`` and ``OAI22x1``, 16 scan flops
+       (424), split over the parts below in proportion to their registers
      - 622 with 39 tie cells: 154 in groups, 429 in the pool (99 and 330 in
        its two parts); 2.1% of the 30,244 synthesized cells
    * - ``csir_top``
@@ -914,12 +940,13 @@ bottom, v = −1,024 gives floor(−1,020 / 8) = −128, so no lower clamp is
 needed. Bits v[1:0] never change the result.
 
 The base revision reads only v[10:3]. Synthesis drops registers and logic
-that nothing reads, so the base has no flop for bit 2 of the held values and
-no logic for v[2] in the expander (bit 7 + sh of w, chosen by the unit's
-shift). The ECO adds both back. The held values are ``held_i`` and
-``held_q``, four 11-bit values each, a shift register of four ports, so bit
-2 takes eight flops and the expander's output one selection each for I and
-Q. The norm reads the word register's output (``wc_wdata``), so it follows
+that nothing reads, so the base has no flop for bit 2 of the held values, no
+flop for bit 7 of the expander's registered sums, and no logic for v[2] (bit
+7 + sh of w, chosen by the unit's shift). The ECO adds all three back. The
+held values are ``held_i`` and ``held_q``, four 11-bit values each, a shift
+register of four ports, so bit 2 takes eight flops. Bit 7 of the sums takes
+one flop each for I and Q, whose inputs come from the adder's low carries,
+and v[2] one selection each from the sums' registers. The norm reads the word register's output (``wc_wdata``), so it follows
 the rounded values with no change of its own.
 
 From release 1.1 the ECO is a metal-only change on the base's spare cells
@@ -927,8 +954,9 @@ From release 1.1 the ECO is a metal-only change on the base's spare cells
 onto the spare kinds alone, the changed cones are taken from that netlist,
 and each of their gates is wired into an unused spare of its kind in the
 pool. A second synthesis of the patched RTL, shaped like the base's, is the
-netlist that the sign-off compares the routed ECO with. The eight new flops are the pool's spare flops, which the base already
-clocks from the held values' clock gate and holds in its scan chains.
+netlist that the sign-off compares the routed ECO with. The ten new flops are the pool's spare flops, which the base already holds
+in its scan chains. Each takes the clock net of the register of the next bit
+(``held_*[j][3]`` or ``x3_weight_*[8]``), behind the same clock gate.
 
 .. list-table:: ECO of one partition
    :header-rows: 1
@@ -936,17 +964,17 @@ clocks from the held values' clock gate and holds in its scan chains.
    * - Item
      - Plan
    * - Cells that change
-     - The cones of the 64 D inputs of ``u_builder.u_quantizer.word``, eight flops for bit 2 of the held values, and the expander's selection of v[2] for I and Q
+     - The cones of the 64 D inputs of ``u_builder.u_quantizer.word``, eight flops for bit 2 of the held values, two for bit 7 of the expander's registered sums, and the selection of v[2] for I and Q
    * - Cells taken
-     - About 199 spare gates and 8 spare flops of the pool, all of the kinds that the synthesis was allowed. No cell is added, removed, moved or resized. The base cells of the word register's old D cones stay in place, unloaded
+     - About 204 spare gates and 10 spare flops of the pool, all of the kinds that the synthesis was allowed. No cell is added, removed, moved or resized. The base cells of the word register's old D cones stay in place, unloaded
    * - Assignment
      - Each new gate takes the unused pool spare of its kind nearest the middle of the pins it joins, in order of distance from placed pins. Gates then trade places with free spares and with each other while that shortens their wires. The script writes the assignment, with each new flop's chain and position
    * - Placement
      - Unchanged. The pool stands in parts among the quantizer's registers, every spare within 12 um of one
    * - Timing
-     - The quantizer's paths keep at least 120 ps of setup slack in the base (250 ps in release 1.1, whose change took 64 ps of it), so that the change's longer cones of drive-1 cells meet the clock with wires of up to about 12 um
+     - The quantizer's paths keep at least 250 ps of setup slack in the base, and the paths into the expander's registered sums 90 ps, so that the change's cones of drive-1 cells meet the clock with wires of up to about 12 um. The layout times both groups of paths short of the clock by those amounts
    * - Scan and clock
-     - Unchanged. The new flops are spare flops on the held values' clock gate, already in their chains
+     - Unchanged. The new flops are spare flops already in their chains, moved to their neighbours' clock nets
    * - Frozen
      - Every base layer: cells, taps and fill in their places with their masters, the clock tree, pins, ports and the outline. Only wires and vias change. The top reads the ECO partition's views and GDS
    * - Build

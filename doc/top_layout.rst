@@ -293,8 +293,23 @@ the layout of ``make signoff`` at commit 21f9b62. The skew targets come from the
 sign-off. Registers on port paths must stay within 30 ps of the mean at
 every corner, and each partition's registers within 30 ps of the top's
 mean, the skew that the partition budgets carry. The figures above meet
-both. They do not close ``metric_tready``, whose window at the east end
-stays about 20 ps short (run record 13).
+both. They alone did not close ``metric_tready``, whose window at the east
+end stayed about 20 ps short (run record 13). Three changes closed it (run
+record 14):
+
+- The slices read their output from two entries, so a ready input reaches
+  four control registers through one last gate each, not every payload bit
+  through a buffer tree. The spread between the longest path at SS and the
+  shortest at FF fell from about 75 ps to under 50 ps.
+- Hold padding on the inputs that still miss hold after the first repair is
+  taken off and redone with SLVT buffers alone, in the tree stage and in the
+  repair on extracted wires. Their delay grows by about 1.65 times from FF
+  to SS, against about 1.9 for RVT, so the padding that hold needs at FF
+  costs setup at SS the least.
+- After the repair on extracted wires, the logic cells and capture
+  registers of input paths with less than 16 ps of setup slack at SS are
+  swapped to their SLVT twins, which have the same footprint and pins. A
+  swap that would leave its path short of hold at FF is taken back.
 
 Padding every leaf net to the latest one, as an earlier version of the flow
 did, took 5,486 delay cells and left each register behind its own chain, so
@@ -331,8 +346,10 @@ repairs setup and hold at both corners on global routes. The route stage
 stops if the global route overflows, routes in detail twice (the second pass
 clears what the first gives up on in the corner between the west end and
 ``u_part0``), checks antennas, of which ASAP7 has no rules, and ends with a
-repair on extracted wires that keeps 10 ps of setup and 6 ps of hold in hand
-and routes its changes (a hook of the layout program, see ``tools/``). The
+repair on extracted wires that keeps 16 ps of setup and 3 ps of hold in hand
+and routes its changes (a hook of the layout program, see ``tools/``). On
+the east end's input paths, sign-off read setup about 15 ps worse and hold 2
+to 5 ps better than this repair, so setup gets the larger margin. The
 layout program's cures for nets that neighbours could throw are left out,
 since no sign-off limit asks for them and over the partitions they cost
 about 17,000 buffers.

@@ -294,3 +294,12 @@ Known weaknesses
   specification. Where the specification was ambiguous, the RTL authors and
   the model's author each chose a reading and wrote it down; every such
   choice agreed in the end, but only the twelve cases test them.
+- No bench case has a rank-2 report with 32 coefficients a layer, the case
+  in which the pass reads unit 0's last word only 17 cycles after it is
+  written (design review, X4 and X10). All twelve runs that the sign-off
+  command allows are taken, so the worst lead is checked only by the
+  review's own run, which is not in the repository.
+- The two-entry stream slice was compared with the slice it replaced only
+  by the review's side-by-side simulation, which is not in the repository.
+  ``make stream-check`` tests the ports against the interface
+  specification.
