@@ -89,15 +89,20 @@ foreach port [get_ports -filter "direction == output"] {
   if {!$logic} {
     continue
   }
+  # Keep the port's net at the pin and move its driver and inner loads to a
+  # new net, named without brackets, which netlist readers take apart
+  set stem [string map {[ _ ] {}} [get_full_name $port]]
   set box [$bterm getBBox]
-  set buffer [odb::dbInst_create [block] $output_master [get_full_name $port]_output]
+  set buffer [odb::dbInst_create [block] $output_master ${stem}_output]
   $buffer setLocation [$box xMin] [$box yMin]
   $buffer setPlacementStatus PLACED
-  set port_net [odb::dbNet_create [block] [get_full_name $port]_output]
-  $bterm disconnect
-  $bterm connect $port_net
-  [$buffer findITerm A] connect $net
-  [$buffer findITerm Y] connect $port_net
+  set inner [odb::dbNet_create [block] ${stem}_inner]
+  foreach iterm [$net getITerms] {
+    $iterm disconnect
+    $iterm connect $inner
+  }
+  [$buffer findITerm A] connect $inner
+  [$buffer findITerm Y] connect $net
   $buffer setDoNotTouch 1
   flow_step "buffered output [get_full_name $port] by [$buffer getName]"
 }
