@@ -55,6 +55,9 @@ if {[llength $instances] != 8} {
   stop "expected 8 partition instances, found [llength $instances]"
 }
 
+# Apply the layout program's own timing settings
+flow_hook flat_timing_settings
+
 # Read the parasitics of the top and of each partition instance
 proc read_parasitics {} {
   global top_spef part_spef instances
