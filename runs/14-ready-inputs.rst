@@ -88,14 +88,19 @@ in 14f the metric slice's ``full`` still led both lists::
   14g  setup SS +10.1 ps
        hold  FF  +2.6 ps
 
-What stays open
----------------
+Flat timing
+-----------
 
-Flat timing (``make flat-timing``) on 14g passes setup at SS (+11.7 ps) and
-both checks in shift mode, but reads hold at FF −1.1 ps on a path inside the
-report decoder (``nibble_prefix[0][4]`` to ``rank_index[1][2]``), where the
-sign-off's timing of the top reads +33.1 ps. On that path the flat run
-times the adder cell ``u_decoder._6173_`` at −8.1 ps from the same input
-slew at which the sign-off times it at +10.7 ps. The two read different
-extractions of the top (the flow's and the sign-off's own). The cause was
-not found; the row stands in ``signoff/pending``.
+Flat timing (``make flat-timing``) on 14g passed setup at SS (+11.7 ps) and
+both checks in shift mode, but read hold at FF −1.1 ps on a path inside the
+report decoder (``nibble_prefix[0][4]`` to ``rank_index[1][2]``), which the
+sign-off's timing of the top reads at +33.1 ps. The flat check runs in the
+layout program, whose timer by default takes the inputs of registers loaded
+from one source (here four registers each tied low) as switching together
+and shortens their early arcs: the full adder ``u_decoder._6173_`` by 19.1
+ps below its table value, to −8.1 ps, and the XOR after it by 8.9 ps. The
+check now sets that model off in its settings hook (``tools/``), as the
+sign-off's timer has none. The path then reads +32.0 ps, and flat timing
+passes with +12.1 ps setup at SS and +3.8 ps hold at FF. The tree stage's
+and the routed repairs ran with the model on, so they may have padded some
+decoder paths more than the sign-off needs; that was not measured.
