@@ -969,17 +969,36 @@ proc add_spare_groups_at {points kinds side fill cluster} {
 }
 
 # Keep every spare's master once the tree stands. Flops stay free until
-# then, because a dont_touch flop stops the tree builder, and later repairs
-# would otherwise resize them.
+# then, because a dont_touch flop stops the tree builder, so the placement's
+# repair may have resized some: each spare first gets back the master of its
+# kind, which its name carries, and then keeps it.
 proc hold_spare_masters {} {
-  set count 0
-  foreach inst [[block] getInsts] {
-    if {[string match spare_* [$inst getName]]} {
-      $inst setDoNotTouch 1
-      incr count
+  set kinds [dict create]
+  foreach list {spare_group_kinds spare_pool_kinds} {
+    if {[info exists ::$list]} {
+      foreach {kind count} [set ::$list] {
+        dict set kinds [string tolower $kind] $kind
+      }
     }
   }
-  flow_step "$count spare cells keep their masters"
+  set count 0
+  set restored 0
+  foreach inst [[block] getInsts] {
+    set name [$inst getName]
+    if {![string match spare_* $name]} {
+      continue
+    }
+    if {[regexp {^spare_[a-z0-9]+_([a-z0-9]+)_[0-9]+$} $name -> kind] && [dict exists $kinds $kind]} {
+      set master [[ord::get_db] findMaster [dict get $kinds $kind]_ASAP7_75t_R]
+      if {$master ne "NULL" && [$inst getMaster] ne $master} {
+        $inst swapMaster $master
+        incr restored
+      }
+    }
+    $inst setDoNotTouch 1
+    incr count
+  }
+  flow_step "$count spare cells keep their masters, $restored given theirs back"
 }
 
 # Hold the spares in place while the rest is placed again around them
