@@ -81,21 +81,24 @@ repair_timing -setup -setup_margin $setup_margin
 flow_step "hold repair"
 repair_timing -hold -hold_margin $hold_margin
 
-# Pad the inputs that still miss hold again, with SLVT cells alone. Their
+# Pad the inputs that still miss hold with SLVT cells alone. Their
 # registers lie at the strip's ends, where the tree is mostly trunk wire and
 # comes late at FF against the mean, so their padding must grow the least
 # from FF to SS. Of the platform's buffers, SLVT ones do (1.65 against 1.9
-# for RVT). The router takes no library list, so the others are barred for
-# this repair alone.
+# for RVT). Every cell of their cones takes its SLVT twin, the first
+# repair's buffers, the logic and the capturing registers, spares aside.
+# A second repair, with the other flavours barred since the router takes
+# no library list, pads what that leaves short.
 set late_inputs [inputs_missing_hold]
-set padding {}
+set swapped 0
 foreach port $late_inputs {
-  lappend padding {*}[input_hold_buffers $port]
+  foreach name [input_cone $port] {
+    if {![string match spare_* $name] && [swap_to_slvt [[block] findInst $name]] ne ""} {
+      incr swapped
+    }
+  }
 }
-if {[llength $padding]} {
-  remove_buffers {*}$padding
-}
-flow_step "took [llength $padding] hold buffers off [llength $late_inputs] inputs: $late_inputs"
+flow_step "swapped $swapped cells to SLVT in the cones of [llength $late_inputs] inputs: $late_inputs"
 set barred [get_lib_cells $slow_corner_buffers]
 set_dont_use $barred
 repair_timing -hold -hold_margin $late_hold_margin -setup_margin $late_setup_margin

@@ -49,7 +49,7 @@ set barred [get_lib_cells $slow_corner_buffers]
 set_dont_use $barred
 flow_hook csir_top_route_repair
 unset_dont_use $barred
-swap_input_paths_to_slvt $routed_setup_margin
+swap_input_paths_to_slvt $routed_setup_margin $routed_hold_margin
 check_antennas
 
 global_connect

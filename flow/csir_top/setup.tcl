@@ -109,10 +109,10 @@ proc inputs_missing_hold {} {
 }
 
 # Swap the logic cells and capturing registers of input paths that keep
-# less setup slack at SS than the margin to their SLVT twins, which have
-# the same footprint and pins, so the wires stay. A swap that would leave
-# its path short of hold at FF is taken back. Hold buffers keep theirs.
-proc swap_input_paths_to_slvt {margin} {
+# less setup slack at SS than the margin to their SLVT twins, so the wires
+# stay. A swap that would leave its path under the hold margin at FF is
+# taken back. Hold buffers and spares keep theirs.
+proc swap_input_paths_to_slvt {margin hold_margin} {
   set swapped 0
   foreach port [all_inputs -no_clocks] {
     foreach path [find_timing_paths -from $port -path_delay max -corner ss -group_path_count 8 \
@@ -123,22 +123,16 @@ proc swap_input_paths_to_slvt {margin} {
           continue
         }
         set inst [[block] findInst [get_full_name $cell]]
-        if {$inst eq "NULL" || [string match hold* [$inst getName]]} {
+        if {$inst eq "NULL" || [string match hold* [$inst getName]] || [string match spare_* [$inst getName]]} {
           continue
         }
-        set name [[$inst getMaster] getName]
-        if {![regexp {^(.*)_ASAP7_75t_(R|L)$} $name -> base]} {
+        set old [swap_to_slvt $inst]
+        if {$old eq ""} {
           continue
         }
-        set twin [[ord::get_db] findMaster ${base}_ASAP7_75t_SL]
-        if {$twin eq "NULL"} {
-          continue
-        }
-        set old [$inst getMaster]
-        $inst swapMaster $twin
         set hold [lindex [find_timing_paths -through [get_pins -of_objects [get_cells [$inst getName]]] \
                             -path_delay min -corner ff] 0]
-        if {$hold ne "" && [get_property $hold slack] < 0} {
+        if {$hold ne "" && [get_property $hold slack] < $hold_margin} {
           $inst swapMaster $old
         } else {
           incr swapped
@@ -149,28 +143,57 @@ proc swap_input_paths_to_slvt {margin} {
   flow_step "swapped $swapped cells on input paths under $margin ps of setup slack to SLVT"
 }
 
-# Give the buffers and delay cells that hold repair put between an input
-# port and its first logic, following single loads only
-proc input_hold_buffers {port_name} {
+# Give the cells of an input's cone, from the port up to and with the
+# registers that it reaches
+proc input_cone {port_name} {
   set names {}
-  set net [[[block] findBTerm $port_name] getNet]
-  while {[llength [$net getITerms]] == 1} {
-    set inst [[lindex [$net getITerms] 0] getInst]
-    if {![string match hold* [$inst getName]]} {
-      break
+  set nets [list [[[block] findBTerm $port_name] getNet]]
+  set seen [dict create]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set name [$inst getName]
+      if {[dict exists $seen $name] || [[$inst getMaster] isBlock]} {
+        continue
+      }
+      dict set seen $name 1
+      lappend names $name
+      if {[[$inst getMaster] isSequential]} {
+        continue
+      }
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend nets [$output getNet]
+        }
+      }
     }
-    lappend names [$inst getName]
-    set net [[$inst findITerm Y] getNet]
   }
   return $names
 }
 
+# Swap a cell to its SLVT twin, which has the same footprint and pins, and
+# give the old master, or an empty string where there is none
+proc swap_to_slvt {inst} {
+  if {![regexp {^(.*)_ASAP7_75t_(R|L)$} [[$inst getMaster] getName] -> base]} {
+    return ""
+  }
+  set twin [[ord::get_db] findMaster ${base}_ASAP7_75t_SL]
+  if {$twin eq "NULL"} {
+    return ""
+  }
+  set old [$inst getMaster]
+  $inst swapMaster $twin
+  return $old
+}
+
 # Keep these margins in the last repair on extracted wires, for what
-# sign-off's extraction reads differently. On the input paths at the east
-# end, sign-off read setup about 15 ps worse and hold 2 to 5 ps better than
-# this repair, so setup gets the larger margin.
-set routed_setup_margin 16
-set routed_hold_margin 3
+# sign-off's extraction reads differently
+set routed_setup_margin 10
+set routed_hold_margin 4
 
 # Keep 10% of each slew limit in hand in the design repairs after the tree
 # and on extracted wires. On a net of 133 um that a setup repair had
