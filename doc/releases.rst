@@ -98,9 +98,9 @@ supply grids. Changes against 1.1 so far:
   registers (eight in 1.1), and the spare pool holds 16 spare flops.
 - The slices hold two entries read in turn, so a ready input at the pins
   reaches four control registers only.
-- Inputs that still miss hold after the first hold repair are padded again
-  with SLVT buffers, and the last input paths short of setup after routing
-  are swapped to SLVT.
+- The cones of inputs that still miss hold after the first hold repair are
+  swapped to SLVT and padded with SLVT buffers alone.
+- Each spare gets its planned master back before the flow holds it.
 - The top's chains hold up to 480 flops (450 in 1.1).
 - The top's layout constraints keep no port margin of their own, and bound
   the east reset synchronizer by two core periods.

@@ -634,10 +634,9 @@ of each level, which ``make vt-share`` checks. Every clock buffer is SLVT,
 since the tree's insertion delay is paid again as derate on every port path,
 and the rest of the SLVT cells sit where the logic is deepest: the
 correlator's lanes and the expander in the partition, and the repeaters of
-the long wires at the top. At the top, the hold padding of inputs that the
-first hold repair leaves short is SLVT as well, since its delay grows the
-least from FF to SS, and so are the last cells of input paths that keep
-less than 16 ps of setup after routing (top layout document). The figures below come from ``make vt-share`` on
+the long wires at the top. At the top, the cones of inputs that the first hold
+repair leaves short, with their padding, are SLVT as well, since SLVT delay
+grows the least from FF to SS (top layout document). The figures below come from ``make vt-share`` on
 both levels' layouts at commit e81256d (``make part-final top-final``).
 
 .. list-table::

@@ -301,15 +301,16 @@ record 14):
   four control registers through one last gate each, not every payload bit
   through a buffer tree. The spread between the longest path at SS and the
   shortest at FF fell from about 75 ps to under 50 ps.
-- Hold padding on the inputs that still miss hold after the first repair is
-  taken off and redone with SLVT buffers alone, in the tree stage and in the
-  repair on extracted wires. Their delay grows by about 1.65 times from FF
-  to SS, against about 1.9 for RVT, so the padding that hold needs at FF
-  costs setup at SS the least.
+- For the inputs that still miss hold after the first repair, every cell
+  of their cones (the first repair's buffers, the logic and the capturing
+  registers, spares aside) takes its SLVT twin, which has the same
+  footprint and pins, and a second repair pads them with SLVT buffers
+  alone, as does the repair on extracted wires. SLVT delay grows by about
+  1.65 times from FF to SS, against about 1.9 for RVT, so the padding that
+  hold needs at FF costs setup at SS the least.
 - After the repair on extracted wires, the logic cells and capture
-  registers of input paths with less than 16 ps of setup slack at SS are
-  swapped to their SLVT twins, which have the same footprint and pins. A
-  swap that would leave its path short of hold at FF is taken back.
+  registers of input paths still under its setup margin at SS are swapped
+  to SLVT, unless the swap leaves the path under its hold margin at FF.
 
 Padding every leaf net to the latest one, as an earlier version of the flow
 did, took 5,486 delay cells and left each register behind its own chain, so
@@ -346,10 +347,11 @@ repairs setup and hold at both corners on global routes. The route stage
 stops if the global route overflows, routes in detail twice (the second pass
 clears what the first gives up on in the corner between the west end and
 ``u_part0``), checks antennas, of which ASAP7 has no rules, and ends with a
-repair on extracted wires that keeps 16 ps of setup and 3 ps of hold in hand
+repair on extracted wires that keeps 10 ps of setup and 4 ps of hold in hand
 and routes its changes (a hook of the layout program, see ``tools/``). On
-the east end's input paths, sign-off read setup about 15 ps worse and hold 2
-to 5 ps better than this repair, so setup gets the larger margin. The
+the metric port's paths, sign-off read setup about 8 ps worse and hold about
+10 ps better than this repair, as if the repair's reference register came
+about 9 ps earlier than the sign-off's, so hold gets the smaller margin. The
 layout program's cures for nets that neighbours could throw are left out,
 since no sign-off limit asks for them and over the partitions they cost
 about 17,000 buffers.

@@ -77,6 +77,26 @@ Results
      - SLVT swap of the last input paths (7747ba8)
      - +19.0 ps, +1.1 ps
      - +10.1 ps, +2.6 ps: slack passes
+   * - 14h
+     - 14g with the partition's port nets renamed; a new draw of the top (the first ``make signoff`` of 4b329dc read the same pattern)
+     - +16.3 ps, 0.0 ps
+     - +19.0 ps, −3.3 ps at FF on ``metric_tready``
+   * - 14i
+     - routed margins back to 10 ps and 6 ps, SLVT swap under 16 ps
+     - +11.4 ps, +1.9 ps
+     - +21.4 ps, −4.9 ps at FF (``request_tvalid``; 148 cells swapped)
+   * - 14j
+     - swap only under the repair's setup margin, keeping its hold margin
+     - +10.7 ps, +1.9 ps
+     - +11.7 ps, −1.3 ps at FF (``metric_tready``)
+   * - 14k
+     - whole cones of late inputs in SLVT (43 cells), routed margins 6 ps and 6 ps
+     - +6.3 ps, +8.0 ps
+     - −0.5 ps on ``metric_tready``, +7.9 ps
+   * - 14l
+     - routed margins 10 ps setup, 4 ps hold (5b703a7)
+     - +11.2 ps, +6.5 ps
+     - +2.4 ps, +6.6 ps: slack passes; metric port at FF +13.5 ps
 
 ``csir_top-eco`` on 14g (``--only slack``) passes too, with the same
 figures. In 14g the worst setup path at SS ends in the request slice and the
@@ -87,6 +107,25 @@ in 14f the metric slice's ``full`` still led both lists::
        hold  FF  +2.6 ps  scan_in[112] -> u_apb_registers.prdata[20]
   14g  setup SS +10.1 ps
        hold  FF  +2.6 ps
+
+Draws and margins
+-----------------
+
+14g passed, but the next draws of the same flow (14h, and the first whole
+``make signoff`` of the release) missed by 1 to 6 ps, on one side or the
+other: the metric port's window at SS was then about 5 ps wide in all, so
+each draw of the repair landed on one side. Two changes widened it. The
+first repair's padding was only partly on the port's own chain of buffers,
+and RVT padding at the capture registers stayed, so now every cell of the
+cone (buffers, logic, capture registers) takes its SLVT twin before the
+second repair (14k). And the swap after routing had turned 148 cells to
+SLVT whose paths lay between the repair's setup margin and 16 ps, which
+cost hold, so it now acts only under that margin and keeps the hold
+margin (14j). In 14l the metric port reads +2.4 ps of setup at SS and
++13.5 ps of hold at FF. Against sign-off, the repair read the port's setup
+about 8 ps better and its hold about 10 ps worse, the pattern of a
+reference register that lies about 9 ps earlier in the repair's view; that
+was not traced further.
 
 Flat timing
 -----------

@@ -505,6 +505,16 @@ parasitics; only rows marked "sign-off" come from the sign-off command.
      - 0
      - not run
      - not read
+   * - `14 <14-ready-inputs.rst>`_ (14l)
+     - 5b703a7
+     - csir_top
+     - final; sign-off timing only
+     - +11.2; +2.4 (sign-off)
+     - 0
+     - +6.5; +6.6 (sign-off, FF)
+     - 0
+     - not run
+     - not read
    * - `eco-04 <csir_part-eco-04.rst>`_ (04a)
      - 60f3f91
      - csir_part, ECO
