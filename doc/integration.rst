@@ -107,7 +107,7 @@ them goes through synchronizers inside the block.
      - 813.8 ps (1228.8 MHz)
      - 10 ns
      - 27 ps and 8 ps (300 ps and 8 ps in shift)
-     - 784.2, 620.1, 533.3 ps (mean over the top's registers, make signoff at 21f9b62)
+     - 770.9, 609.9, 524.8 ps (mean over the top's registers, make signoff at 5b703a7)
    * - ``apb_clk``
      - 10 ns (100 MHz)
      - 10 ns

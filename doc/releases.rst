@@ -78,13 +78,16 @@ Changes against 1.0:
 
 The outlines, pins, macros and supply grids of both levels are those of 1.0.
 
-Release 1.2 (in progress)
--------------------------
+Release 1.2
+-----------
 
 Release 1.2 is the 1228.8 MHz grade: the core clock at 813.8 ps, ten times
 the 122.88 MHz sample clock. Its limits are those of 1.1 with that period
 (1.0 and 1.1 are timed at 904.2 ps), on the same outlines, pins, macros and
-supply grids. Changes against 1.1 so far:
+supply grids. It is signed off in one ``make signoff`` at design commit
+5b703a7 at both levels in both revisions (run record
+``runs/make-signoff-5b703a7.rst``), and in the four release runs on the same
+checkout (``runs/release-runs-5b703a7.txt``). Changes against 1.1:
 
 - Register slices at the four AXI4-Stream ports of the top, each costing one
   cycle of its stream (``report_cycles`` 975, ``readout_cycles`` 11); the
@@ -109,21 +112,48 @@ supply grids. Changes against 1.1 so far:
   ``make spare-use`` checks it.
 - A directed testbench of the stream ports (``make stream-check``).
 
-.. list-table:: Against release 1.1 (sign-off figures at SS; 1.2 from run record 13 and the partition's run at eeaa309)
+.. list-table:: Against release 1.1 (sign-off figures of make signoff at dfc6cfb and at 5b703a7)
    :header-rows: 1
 
    * - Figure
      - 1.1 at 904.2 ps
      - 1.2 at 813.8 ps
-   * - Partition setup, hold
+   * - Partition setup at SS, hold
      - +26.0 ps, +8.2 ps
-     - +27.1 ps, +9.8 ps
-   * - Top setup, hold
+     - +19.9 ps, +9.0 ps
+   * - Top setup at SS, hold
      - +23.3 ps, +8.1 ps
-     - +9.5 ps, −17.7 ps (open, ``metric_tready``)
-   * - Top mean clock latency at SS (flow)
-     - 786 ps
-     - 750 ps
-   * - Rounding ECO, new registers' setup (flow)
-     - +194.3 ps
-     - −374 ps (open, ECO run 03)
+     - +2.4 ps, +6.6 ps
+   * - ECO partition setup at SS, hold
+     - +26.0 ps, +8.3 ps
+     - +17.2 ps, +8.7 ps
+   * - Flat timing, setup at SS and hold at FF
+     - +13.8 ps, +8.1 ps
+     - +6.3 ps, +6.7 ps
+   * - Power at TT, partition and top
+     - 59.56 mW, 490.0 mW
+     - 63.43 mW, 524.69 mW
+   * - Static drop, partition and top
+     - 0.39%, 0.90%
+     - 0.42%, 0.95%
+   * - SLVT share, partition and top
+     - 7.3%, 18.1%
+     - 9.1%, 21.6%
+   * - Synthesized cells, partition and top
+     - 30,244, 25,456
+     - 29,219, 27,185
+   * - Scan chains, partition and top
+     - 434 and 435, 448 and 449
+     - 437 and 438, 475 and 476
+   * - ``report_cycles``, ``readout_cycles``
+     - 973, 10
+     - 975, 11
+   * - Top's clock latency at SS (sign-off)
+     - 745 ps
+     - 743 ps
+   * - Quantizer stage slack at SS (base, flow)
+     - +262.8 ps
+     - +347.7 ps
+   * - Rounding ECO: spares taken
+     - 199 gates, 8 flops
+     - 204 gates, 10 flops

@@ -636,8 +636,9 @@ and the rest of the SLVT cells sit where the logic is deepest: the
 correlator's lanes and the expander in the partition, and the repeaters of
 the long wires at the top. At the top, the cones of inputs that the first hold
 repair leaves short, with their padding, are SLVT as well, since SLVT delay
-grows the least from FF to SS (top layout document). The figures below come from ``make vt-share`` on
-both levels' layouts at commit e81256d (``make part-final top-final``).
+grows the least from FF to SS (top layout document). The figures below come
+from ``make vt-share`` and from the final DEFs of ``make signoff`` at commit
+5b703a7, counted by instance name.
 
 .. list-table::
    :header-rows: 1
@@ -647,13 +648,13 @@ both levels' layouts at commit e81256d (``make part-final top-final``).
      - Clock tree
      - Most SLVT cells in logic
    * - ``csir_part``
-     - 16.1% of 34,025 cells
-     - 372 of 372
-     - correlator 2,583 of 13,654, expander 1,355 of 4,912, quantizer 258 of 672
+     - 9.1% of 33,580 cells
+     - 374 of 374
+     - correlator 1,338 of 13,619, expander 574 of 5,326, repair buffers 347 of 3,069
    * - ``csir_top``
-     - 15.4% of 43,626 cells
-     - 2,116 of 2,116
-     - repeaters and repair buffers 2,600 of 10,598, reducer 496 of 11,274
+     - 21.6% of 45,484 cells
+     - 2,282 of 2,282
+     - repeaters and repair buffers 4,094 of 15,243, reducer 838 of 11,493, stream slices 260 of 1,341
 
 Partition budgets
 -----------------

@@ -288,8 +288,8 @@ a port path about 10 ps of setup and 10 ps of hold at the same time. The
 insertion target is the least that the trunk allows, the arrival at the east
 end plus one tree: at most 760 ps mean at SS on extracted wires in the
 flow's final report, against 786 ps in release 1.1. The clock report
-(``make clock-report``), which applies the late derate, read 784.2 ps for
-the layout of ``make signoff`` at commit 21f9b62. The skew targets come from the budgets and the
+(``make clock-report``), which applies the late derate, read 770.9 ps for
+the layout of ``make signoff`` at commit 5b703a7. The skew targets come from the budgets and the
 sign-off. Registers on port paths must stay within 30 ps of the mean at
 every corner, and each partition's registers within 30 ps of the top's
 mean, the skew that the partition budgets carry. The figures above meet

@@ -7,8 +7,7 @@ record of each run is the file named in the first column. The pictures
 ``csir_part-layout.png`` (``make part-pictures``, 900 pixels wide),
 ``csir_top-layout.png`` and ``csir_top-west-layout.png`` (``make
 top-pictures``, 1,200 pixels wide) are drawn by ``flow/image.tcl`` from the
-final DEFs of ``make signoff`` at commit dfc6cfb, which carry the spare
-cells. Figures of
+final DEFs of ``make signoff`` at commit 5b703a7 (release 1.2). Figures of
 placement runs come from the layout tool's own timing with estimated
 parasitics; only rows marked "sign-off" come from the sign-off command.
 
@@ -565,3 +564,43 @@ parasitics; only rows marked "sign-off" come from the sign-off command.
      - 0
      - 0 (sampled windows)
      - SIGNOFF FAIL: slack, electrical (slew on the ECO's cones); frozen passed
+   * - `make signoff 5b703a7 <make-signoff-5b703a7.rst>`_
+     - 5b703a7
+     - csir_part, base
+     - whole sign-off run
+     - +19.9 (sign-off)
+     - 0
+     - +9.0 (sign-off)
+     - 0
+     - 0 (sampled windows)
+     - SIGNOFF PASS (28 checks)
+   * - `make signoff 5b703a7 <make-signoff-5b703a7.rst>`_
+     - 5b703a7
+     - csir_top, base
+     - whole sign-off run
+     - +2.4 (sign-off)
+     - 0
+     - +6.6 (sign-off)
+     - 0
+     - 0 (sampled windows)
+     - SIGNOFF PASS (29 checks)
+   * - `make signoff 5b703a7 <make-signoff-5b703a7.rst>`_
+     - 5b703a7
+     - csir_part, ECO
+     - whole sign-off run
+     - +17.2 (sign-off)
+     - 0
+     - +8.7 (sign-off)
+     - 0
+     - 0 (sampled windows)
+     - SIGNOFF PASS (29 checks); 0 cells added, removed, moved
+   * - `make signoff 5b703a7 <make-signoff-5b703a7.rst>`_
+     - 5b703a7
+     - csir_top, ECO
+     - whole sign-off run
+     - +2.4 (sign-off)
+     - 0
+     - +6.6 (sign-off)
+     - 0
+     - 0 (sampled windows)
+     - SIGNOFF PASS (29 checks)
