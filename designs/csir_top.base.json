@@ -35,6 +35,7 @@
     "rtl/top/reducer.sv",
     "rtl/top/report_decoder.sv",
     "rtl/top/report_scheduler.sv",
+    "rtl/top/reset_hold.sv",
     "rtl/top/row_store.sv",
     "rtl/top/spine_stage.sv",
     "rtl/top/stream_slice.sv"

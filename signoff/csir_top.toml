@@ -115,8 +115,8 @@ reason = "lock-up latches that layout puts into a scan chain where it passes fro
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_config_crossing.core_ready", "u_config_crossing.errors_ack", "u_config_crossing.errors_request", "u_config_crossing.replay_ack", "u_config_crossing.replay_request", "u_config_crossing.replay_want"]
-reason = "request, acknowledge and ready bits of the configuration and error handshakes, each through a two-stage synchronizer"
+from = ["u_config_crossing.core_ready", "u_config_crossing.errors_ack", "u_config_crossing.errors_request", "u_config_crossing.replay_ack", "u_config_crossing.replay_request", "u_config_crossing.replay_want", "u_config_crossing.u_want_sync.q"]
+reason = "request, acknowledge and ready bits of the configuration and error handshakes, and the APB side's view of the core's call for a replay on its way back, each through a two-stage synchronizer"
 
 [[crossing]]
 scheme = "reset"
@@ -128,9 +128,9 @@ reason = "the core reset pin, asserted asynchronously and released through a syn
 [[crossing]]
 scheme = "reset"
 from = ["apb_rst_n"]
-to = ["u_apb_reset_sync.first_stage", "u_apb_reset_sync.second_stage"]
+to = ["u_apb_reset_sync.first_stage", "u_apb_reset_sync.second_stage", "u_apb_core_reset_sync.first_stage", "u_apb_core_reset_sync.second_stage"]
 modes = ["func"]
-reason = "the APB reset pin, asserted asynchronously and released through its synchronizer"
+reason = "the APB reset pin, asserted asynchronously and released through a synchronizer in each clock domain; the core one resets the core side of the crossing's handshakes"
 
 [[crossing]]
 scheme = "other"

@@ -94,8 +94,9 @@ set_max_delay 813.8 -ignore_clock_latency -from [get_ports core_rst_n] \
 # wire at SS, so it is bounded by two core periods. Its release may then come
 # one cycle later than with one period, which its metastable first stage
 # allows anyway. The reducer and the metric slice that it releases see no
-# work until a pass ends, and no report is taken before the configuration
-# replay through the APB side's synchronizers, many core cycles after release.
+# work until a pass ends, and no report is taken before the replay that the
+# core asks for once the west end has left reset, which crosses to the APB
+# side and back through synchronizers, several APB cycles after release.
 set_max_delay 1627.6 -ignore_clock_latency -from [get_ports core_rst_n] \
     -to [get_cells u_east_reset_sync.*]
 set_max_delay 10000 -ignore_clock_latency -from [get_ports apb_rst_n]

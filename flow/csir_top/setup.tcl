@@ -27,16 +27,12 @@ proc apply_timing_settings {} {
   global dont_use_cells
   set_dont_use $dont_use_cells
   flow_hook csir_top_settings
-
-  # Give M8 and M9 the resistance that the platform leaves out, for drop analysis
-  set_layer_rc -layer M8 -resistance 8.4e-3
-  set_layer_rc -layer M9 -resistance 8.9e-3
 }
 
 # Group the top's units by where they sit
 set west_units {u_report_slice.* u_decoder.* u_scheduler.* u_config_crossing.* u_apb_registers.*
-                u_core_reset_sync.* u_apb_reset_sync.*}
-set east_units {u_reducer.* u_metric_slice.* u_east_reset_sync.*}
+                u_core_reset_sync.* u_core_reset_hold.* u_apb_reset_sync.* u_apb_core_reset_sync.*}
+set east_units {u_reducer.* u_metric_slice.* u_east_reset_sync.* u_east_reset_hold.*}
 set readout_units {u_readout.*}
 set readout_port_units {u_request_slice.* u_precoder_slice.*}
 

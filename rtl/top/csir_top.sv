@@ -39,24 +39,51 @@ module csir_top (
   localparam int PART_CHAINS = PARTS * PART_SCAN_CHAINS;
 
   // Resets
+  // Each end holds the core reset for CORE_RESET_HOLD cycles after its
+  // synchronizer releases. Partition k takes the reset k + 2 edges after the
+  // west end, so the hold must outlast the spine, or a short pulse would
+  // release the ends while the far partitions still work on the dropped pass.
+  localparam int CORE_RESET_HOLD = 16;
+
+  logic core_sync_n;
   logic core_reset_n;
   logic apb_reset_n;
+  logic apb_core_reset_n;
 
   reset_sync u_core_reset_sync (
     .clk       (core_clk),
     .rst_n_in  (core_rst_n),
     .test_mode (test_mode),
+    .rst_n_out (core_sync_n)
+  );
+
+  reset_hold #(
+    .CYCLES (CORE_RESET_HOLD)
+  ) u_core_reset_hold (
+    .clk       (core_clk),
+    .rst_n_in  (core_sync_n),
+    .test_mode (test_mode),
     .rst_n_out (core_reset_n)
   );
 
   // Synchronize the core reset again at the east end, so that the reducer and
-  // its metric port enter and leave reset with the pin rather than eight spine
-  // stages later
+  // its metric port enter reset with the pin rather than eight spine stages
+  // later
+  logic east_sync_n;
   logic east_reset_n;
 
   reset_sync u_east_reset_sync (
     .clk       (core_clk),
     .rst_n_in  (core_rst_n),
+    .test_mode (test_mode),
+    .rst_n_out (east_sync_n)
+  );
+
+  reset_hold #(
+    .CYCLES (CORE_RESET_HOLD)
+  ) u_east_reset_hold (
+    .clk       (core_clk),
+    .rst_n_in  (east_sync_n),
     .test_mode (test_mode),
     .rst_n_out (east_reset_n)
   );
@@ -66,6 +93,15 @@ module csir_top (
     .rst_n_in  (apb_rst_n),
     .test_mode (test_mode),
     .rst_n_out (apb_reset_n)
+  );
+
+  // Reset the core side of the crossing's handshakes with the APB side's, so
+  // that a core reset never breaks a transfer in flight
+  reset_sync u_apb_core_reset_sync (
+    .clk       (core_clk),
+    .rst_n_in  (apb_rst_n),
+    .test_mode (test_mode),
+    .rst_n_out (apb_core_reset_n)
   );
 
   // APB registers and crossing
@@ -114,6 +150,7 @@ module csir_top (
     .apb_errors        (apb_errors),
     .core_clk          (core_clk),
     .core_rst_n        (core_reset_n),
+    .core_apb_rst_n    (apb_core_reset_n),
     .core_enable       (core_enable),
     .core_units        (core_units),
     .core_k0           (core_k0),
