@@ -35,7 +35,7 @@ PLAN = {
         "scan_chains": 22,
         "chain_limit": 480,
         "enable_fanout": 40,
-        "supply_layer": "M9",
+        "supply_layer": "M7",
         "partitions": 8,
         "channel_um": (10.0, 12.0),
         "spare_groups": 29,
@@ -398,6 +398,9 @@ def check_layers(report, level, plan, settings, design):
     layers = sorted({layer for p in supply for layer in p["layers"]})
     report.check(bool(supply) and layers == [plan["supply_layer"]],
                  f"supply pins on {layers}, plan {plan['supply_layer']}")
+    supply_limit = read_limits(level)["routing"]["top_supply_layer"]
+    report.check(layer_index(plan["supply_layer"]) <= layer_index(supply_limit),
+                 f"supply pins planned on {plan['supply_layer']}, limit {supply_limit}")
 
 
 def check_shape(report, plan, design):
