@@ -4,10 +4,11 @@ Project checks
 ``csir_top`` holds eight hardened copies of ``csir_part``. The layout
 stitches the scan chains of both levels, and the top sees each partition
 through its timing views. The sign-off command judges timing, equivalence,
-crossings and the rest of each level, and seven checks of the project cover
+crossings and the rest of each level, and eight checks of the project cover
 what it does not measure: that every scan chain shifts in simulation, that
 the control outputs leave reset known, that the stream ports keep their
-rules in cases that the testbench cannot time, timing read flat across the
+rules in cases that the testbench cannot time, that resets of either domain
+at any phase leave the ports and the crossing right, timing read flat across the
 partitions, the share of SLVT cells, the clock tree's insertion delay, and
 the spare cells that the ECO takes.
 Each check is a make target, prints its progress, and exits non-zero with
@@ -29,6 +30,9 @@ failures.
      - no control output is unknown
    * - ``make stream-check``
      - stream ports of the RTL in directed scenarios (``doc/verification.rst``)
+     - every check of the testbench passes in both simulators
+   * - ``make reset-ports-check``
+     - resets and clock crossings of the RTL in directed scenarios (``doc/verification.rst``)
      - every check of the testbench passes in both simulators
    * - ``make flat-timing``
      - the top with all eight partitions, per corner and mode

@@ -126,6 +126,71 @@ the same cycle, and the scheduler keeps ``pending`` set, because the strobe
 takes priority over the drop. No header is admitted after that, and a
 readout of slot 0 waits for the dropped report until a core reset.
 
+Reset and crossing checks
+-------------------------
+
+A second directed testbench, ``tests/directed/reset_ports_tb.sv``, drives
+``csir_top`` through resets of either domain at chosen phases and checks the
+ports against the interface specification, sections Resets and APB
+registers. Its reports, rows and precoders come from the reference model
+(``tests/directed/reset_vectors.py``). Verilator starts every register at a
+random value and the four-state simulator starts them unknown.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Scenario
+     - Stimulus
+     - Rule of the interface specification
+   * - ``bringup``, ``bringup_after_N``
+     - power-up with both resets low, ``UNITS`` = 7 and ``K0`` = 30 written while the core is in reset, a report offered at the release, after 0 to 3 earlier core resets
+     - Resets: no header or request before the replay (at least 2 APB periods after the release), and the row uses the written values
+   * - ``enable_in_reset_late``, ``enable_in_reset_early``
+     - ``CTRL.ENABLE`` written 0 during a core reset, a report offered after the release
+     - APB registers: the report waits 300 APB cycles while the replay has arrived, and is admitted once ``ENABLE`` is written 1
+   * - ``readout_reset_P``
+     - a readout of slot 3 cut at 40, 61 and 100 beats by a core reset of P periods (1/3, 1.6, 2.5, 5, 9, 30)
+     - Resets: no precoder beat until a new request, slot 3 reads zeros, a new report's row and readout match the model
+   * - ``pass_reset_P``
+     - all 24 slots resident, a rank-2 report of user 5 cut 400 cycles after its header by a reset of P periods (1/3, 2.5, 5), then 24 new reports
+     - Resets and Metric stream: every later row equals the model's from a reset block, no beat carries the dropped report's tag
+   * - ``crossing_sweep``
+     - 640 resets of either domain, short and long, at 0.5 ns steps over 40 ns around a write or an error-count transfer, with reports dropped meanwhile
+     - APB registers: the configuration in force and ``ERRORS`` after each, and every ``ERRORS`` read a count that the core held
+   * - ``figures``
+     - writes at random phases, core resets, error counts
+     - APB registers: the crossing times, printed as ``measured:`` lines
+
+A monitor on 16 signals of the crossing, named in one block of the
+testbench, fails any change of held data while its handshake is open:
+``replay_data`` while ``replay_request`` differs from ``replay_ack_sync`` or
+``replay_request_sync`` from ``replay_ack``, and ``errors_held`` while
+``errors_request`` differs from ``errors_ack_sync`` or, with the APB side
+out of reset, ``errors_request_sync`` from ``errors_ack``.
+
+Run it with ``make reset-ports-check`` (both simulators, about a minute),
+which ``make signoff`` and CI run. It passes only with exit status 0 and one
+``RESET PORTS CHECK PASS`` line. On the RTL of commit 33c5420 every scenario
+but the longer readout resets fails: ``report_tready`` rises 4.4 ns after
+the release and the report uses the old ``K0``, a report is admitted while
+``ENABLE`` is 0, a precoder beat leaves at edge 5 after a third-period reset,
+12 rows differ after a cut pass, and ``errors_held`` changes from 8 to 0
+while its request is open. The checks that the old RTL passes were each
+seen to fail on a broken copy of the mended crossing or slices (replay data
+that follow the registers, ``ERRORS`` with its low bits cleared,
+``CONFIG_SYNCED`` tied to 1, no ready, no replay after an APB reset, a slice
+reset four flops late, an unreset ``m_tvalid``).
+
+The measured crossing times, at commit dcc192d with seed 1 in both
+simulators (seeds 2 and 3 gave the same maxima), are at most 3 ``apb_clk``
+cycles from a write's completion to the value in force in the core, 8 to a
+``STATUS`` read that returns ``CONFIG_SYNCED`` 1, 2 for ``CORE_READY`` to
+follow the core, and 6 for ``ERRORS``. After a core reset the first
+``report_tready`` came 60 or 61 ``core_clk`` edges after the release. In
+RTL, every flag is low at the first edge after ``core_rst_n`` falls. The
+testbench cannot show a bitwise mix of two counts, since nothing in the RTL
+models metastability, and it runs on RTL only.
+
 Each of these checks was therefore seen to fail before its fix (design
 review rows S5 to S10). With the fixes of commits c9833c9, 8093100, d08c142
 and the decoder's one-beat fix after them, all 95 checks pass in both
@@ -303,3 +368,10 @@ Known weaknesses
   by the review's side-by-side simulation, which is not in the repository.
   ``make stream-check`` tests the ports against the interface
   specification.
+- ``make reset-ports-check`` runs on the base RTL only. Its expected
+  precoders are the truncating quantizer's, so the ECO revision's RTL is not
+  run through it, and no netlist is.
+- The crossing's timing argument (a replay that answers an older call
+  reaches the core before the new call is raised) rests on the crossing
+  paths' bound of one core period against an APB period of 12.3 core
+  periods. Simulation shows it at the specified clocks only.

@@ -113,6 +113,60 @@ stream-check-simulator: stream-vectors
 	  || status=$$?; \
 	$(call stream_verdict,$(STREAM_DIR)/simulator/sim.log,simulator)
 
+# Reset ports and clock crossing, a directed testbench from the interface specification
+RESET_PORTS_DIR ?= $(CHECK_DIR)/reset_ports
+RESET_PORTS_FILES := $(RTL) $(MODELS) tests/directed/reset_ports_tb.sv
+RESET_PORTS_SEED ?= 1
+RESET_PORTS_ARGS = +vectors=$(RESET_PORTS_DIR)/vectors +period_ns=$(BENCH_PERIOD_NS) +seed=$(RESET_PORTS_SEED)
+RESET_PORTS_LINES := '^scenario |^  (pass|FAIL|cycle)|^       rule|^measured: |^RESET PORTS CHECK|^reset ports check|%Error|ERROR|FATAL'
+
+# Pass a run only on a zero status, one verdict line that passes and none
+# that fails: $(call reset_ports_verdict,LOG,NAME)
+define reset_ports_verdict
+grep -E $(RESET_PORTS_LINES) $(1) || true; \
+if [ $$status -ne 0 ] || [ "$$(grep -c '^RESET PORTS CHECK PASS' $(1))" -ne 1 ] \
+  || grep -q '^RESET PORTS CHECK FAIL' $(1); then \
+  echo "reset-ports-check $(2): FAIL (exit $$status), log in $(1)"; exit 1; fi; \
+echo "reset-ports-check $(2): pass"
+endef
+
+.PHONY: reset-ports-check reset-ports-check-verilator reset-ports-check-simulator reset-ports-vectors
+reset-ports-check:
+	@failed=; for run in verilator simulator; do \
+	  $(MAKE) --no-print-directory reset-ports-check-$$run || failed="$$failed $$run"; done; \
+	if [ -n "$$failed" ]; then echo "reset-ports-check: FAIL in$$failed"; exit 1; fi; \
+	echo "reset-ports-check: pass"
+
+# Write the reports and expected outputs from the reference model
+reset-ports-vectors:
+	@rm -rf $(RESET_PORTS_DIR)/vectors
+	$(CHECK_PYTHON) tests/directed/reset_vectors.py --out $(RESET_PORTS_DIR)/vectors
+
+# Start every register at a random value, as the simulator starts it unknown
+reset-ports-check-verilator: reset-ports-vectors
+	@rm -rf $(RESET_PORTS_DIR)/verilator && mkdir -p $(RESET_PORTS_DIR)/verilator
+	@printf '%s\n' $(RESET_PORTS_FILES) > $(RESET_PORTS_DIR)/verilator/files.f
+	@echo "reset-ports-check verilator: building, log in $(RESET_PORTS_DIR)/verilator/build.log"
+	@verilator --binary --timing -Wno-fatal -j $(CHECK_THREADS) --x-assign unique --x-initial unique \
+	  --top-module reset_ports_tb -Mdir $(RESET_PORTS_DIR)/verilator/obj -f $(RESET_PORTS_DIR)/verilator/files.f \
+	  > $(RESET_PORTS_DIR)/verilator/build.log 2>&1 \
+	  || $(call show_failure,$(RESET_PORTS_DIR)/verilator/build.log,no reset ports check build)
+	@echo "reset-ports-check verilator: running, log in $(RESET_PORTS_DIR)/verilator/sim.log"
+	@status=0; timeout $(CHECK_TIME_LIMIT) $(RESET_PORTS_DIR)/verilator/obj/Vreset_ports_tb $(RESET_PORTS_ARGS) \
+	  +run=verilator +verilator+rand+reset+2 +verilator+seed+$(RESET_PORTS_SEED) \
+	  > $(RESET_PORTS_DIR)/verilator/sim.log 2>&1 || status=$$?; \
+	$(call reset_ports_verdict,$(RESET_PORTS_DIR)/verilator/sim.log,verilator)
+
+# The simulator takes the run's plusargs from its file list
+reset-ports-check-simulator: reset-ports-vectors
+	$(call need_tools,RTL_SIM)
+	@rm -rf $(RESET_PORTS_DIR)/simulator && mkdir -p $(RESET_PORTS_DIR)/simulator
+	@printf '%s\n' $(RESET_PORTS_FILES) $(RESET_PORTS_ARGS) +run=simulator > $(RESET_PORTS_DIR)/simulator/files.f
+	@echo "reset-ports-check simulator: running in four states, log in $(RESET_PORTS_DIR)/simulator/sim.log"
+	@status=0; $(call RTL_SIM,$(RESET_PORTS_DIR)/simulator/files.f,reset_ports_tb,$(RESET_PORTS_DIR)/simulator/sim.log) \
+	  || status=$$?; \
+	$(call reset_ports_verdict,$(RESET_PORTS_DIR)/simulator/sim.log,simulator)
+
 # Flat timing, one session a corner and mode: setup and hold at SS, hold at FF
 FLAT_TOP_NETLIST ?= $(BUILD_DIR)/$(TOP_DESIGN)/6_final.v
 FLAT_PART_NETLIST ?= $(BUILD_DIR)/$(PART_DESIGN)/6_final.v

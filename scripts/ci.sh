@@ -38,6 +38,9 @@ signoff run signoff/csir_top.toml --only lock,design,bench,coverage,mutants --ou
 function_top=$!
 step function_part signoff run signoff/csir_part.toml --only lock,design,bench --out build/signoff/ci_part
 
+# Directed testbench of resets and clock crossings at the top's ports
+step reset_ports make --no-print-directory reset-ports-check
+
 # Layout of the partition through placement, with its own checks
 step synth make --no-print-directory synth-part synth-top
 step place make --no-print-directory part-place

@@ -51,7 +51,7 @@ builds() {
 
   # The project's own checks of the base revision, on the final netlists
   step own_checks make --no-print-directory -k SCAN_STAGE=6_final \
-    check-floorplan scan-sim reset-check stream-check flat-timing vt-share clock-report spare-use
+    check-floorplan scan-sim reset-check stream-check reset-ports-check flat-timing vt-share clock-report spare-use
 
   # ECO revision: patch, bench, the ECO on the routed partition, its count
   # and equivalence, and its own checks
