@@ -52,6 +52,7 @@
       "build/eco/rtl/top/reducer.sv",
       "build/eco/rtl/top/report_decoder.sv",
       "build/eco/rtl/top/report_scheduler.sv",
+      "build/eco/rtl/top/reset_hold.sv",
       "build/eco/rtl/top/row_store.sv",
       "build/eco/rtl/top/spine_stage.sv",
       "build/eco/rtl/top/stream_slice.sv",
