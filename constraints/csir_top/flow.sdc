@@ -107,7 +107,9 @@ set_false_path -hold -from [get_ports {core_rst_n apb_rst_n}]
 # The configuration replay and the status return pass through two-stage
 # synchronizers, with held data behind a request and acknowledge. Bound every
 # crossing path to one core period, so that held data settle before the
-# synchronized request reaches them.
+# synchronized request reaches them. The core also relies on this bound to
+# see a replay request before the APB side's view of its call for a replay,
+# when both change at one apb_clk edge.
 set_max_delay 813.8 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks apb_clk]
 set_max_delay 813.8 -ignore_clock_latency -from [get_clocks apb_clk] -to [get_clocks core_clk]
 # Leave the crossings without a hold check, since the clocks have no phase relation.

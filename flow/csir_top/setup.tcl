@@ -31,7 +31,7 @@ proc apply_timing_settings {} {
 
 # Group the top's units by where they sit
 set west_units {u_report_slice.* u_decoder.* u_scheduler.* u_config_crossing.* u_apb_registers.*
-                u_core_reset_sync.* u_core_reset_hold.* u_apb_reset_sync.* u_apb_core_reset_sync.*}
+                u_core_reset_sync.* u_core_reset_hold.* u_apb_reset_sync.* u_apb_core_reset_sync.* u_apb_core_reset_hold.*}
 set east_units {u_reducer.* u_metric_slice.* u_east_reset_sync.* u_east_reset_hold.*}
 set readout_units {u_readout.*}
 set readout_port_units {u_request_slice.* u_precoder_slice.*}

@@ -86,10 +86,22 @@ module config_crossing (
     end
   end
 
-  // After a core reset, call for a replay only once the APB side has seen the
-  // last call end. A replay that answers an older call then arrives before
-  // the new call is raised, so the replay that opens the ports was sampled
-  // after the core left reset.
+  // After a core reset, call for a replay only once the APB side has been
+  // seen to drop the last call for three cycles. A replay that answers an
+  // older call leaves the APB side no later than its view of the call drops,
+  // and both cross within one core period and one metastable edge, so it
+  // arrives before the new call is raised. The replay that opens the ports
+  // was then sampled after the core left reset.
+  logic [1:0] want_quiet;
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n || !core_apb_rst_n || want_seen_sync || replay_want) begin
+      want_quiet <= 2'd0;
+    end else if (want_quiet != 2'd3) begin
+      want_quiet <= want_quiet + 2'd1;
+    end
+  end
+
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
       replay_want <= 1'b0;
@@ -98,7 +110,9 @@ module config_crossing (
       core_units <= 6'd0;
       core_k0 <= 6'd0;
     end else begin
-      if (!core_ready && !replay_want && !want_seen_sync) begin
+      if (!core_apb_rst_n) begin
+        replay_want <= 1'b0;
+      end else if (!core_ready && !replay_want && want_quiet == 2'd3) begin
         replay_want <= 1'b1;
       end
       if (replay_taken) begin

@@ -96,10 +96,26 @@ module csir_top (
   );
 
   // Reset the core side of the crossing's handshakes with the APB side's, so
-  // that a core reset never breaks a transfer in flight
+  // that a core reset never breaks a transfer in flight. Hold it until the
+  // APB side has cleared its request at an apb_clk edge and that has crossed
+  // (48 core cycles, about four APB periods), or the core would take the request
+  // of the last sample again.
+  localparam int APB_RESET_HOLD = 48;
+
+  logic apb_core_sync_n;
+
   reset_sync u_apb_core_reset_sync (
     .clk       (core_clk),
     .rst_n_in  (apb_rst_n),
+    .test_mode (test_mode),
+    .rst_n_out (apb_core_sync_n)
+  );
+
+  reset_hold #(
+    .CYCLES (APB_RESET_HOLD)
+  ) u_apb_core_reset_hold (
+    .clk       (core_clk),
+    .rst_n_in  (apb_core_sync_n),
     .test_mode (test_mode),
     .rst_n_out (apb_core_reset_n)
   );
