@@ -160,6 +160,9 @@ random value and the four-state simulator starts them unknown.
    * - ``figures``
      - writes at random phases, core resets, error counts
      - APB registers: the crossing times, printed as ``measured:`` lines
+   * - ``release_at_replay``
+     - ``UNITS`` written 10, 20 and 7 back to back during a core reset, so that 7 completes at the edge at which the replay of 20 starts, and ``core_rst_n`` released 17 core periods before that edge, shifted from −2 to +2 ns in 0.1 ns steps, a report offered at the release
+     - Resets: the first row uses ``UNITS`` = 7 whenever the core leaves reset (the 18th ``core_clk`` edge after the release) after that write completed, and 20 or 7 otherwise
 
 A monitor on 16 signals of the crossing, named in one block of the
 testbench, fails any change of held data while its handshake is open:
@@ -178,8 +181,9 @@ the release and the report uses the old ``K0``, a report is admitted while
 while its request is open. The checks that the old RTL passes were each
 seen to fail on a broken copy of the mended crossing or slices (replay data
 that follow the registers, ``ERRORS`` with its low bits cleared,
-``CONFIG_SYNCED`` tied to 1, no ready, no replay after an APB reset, a slice
-reset four flops late, an unreset ``m_tvalid``).
+``CONFIG_SYNCED`` tied to 1, no ready, ready on the first replay after a
+core reset whether or not it answers the core's call, no replay after an APB
+reset, a slice reset four flops late, an unreset ``m_tvalid``).
 
 The measured crossing times, at commit dcc192d with seed 1 in both
 simulators (seeds 2 and 3 gave the same maxima), are at most 3 ``apb_clk``

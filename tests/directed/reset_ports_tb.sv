@@ -29,11 +29,18 @@ module reset_ports_tb;
   localparam real SWEEP_SPAN = 40.0;
   localparam real APB_SHORT_RESET = 3.0;
   localparam int APB_LONG_RESET_CYCLES = 8;
+  localparam real RELEASE_FIRST = -2.0;
+  localparam real RELEASE_LAST = 2.0;
+  localparam real RELEASE_STEP = 0.1;
 
   // Rising edges of core_clk after core_rst_n falls from which the flags are
   // low, as the layout is timed. A beat that moves before is lost.
   localparam int FLAGS_CLEAR_EDGE = 3;
   localparam int METRIC_CLEAR_EDGE = 4;
+
+  // The core leaves reset no earlier than this rising edge of core_clk after
+  // core_rst_n rises, counting the synchronizer's first sample as edge 1
+  localparam int LEAVE_RESET_EDGE = 18;
 
   // ERRORS may lag the core's count by this long, and reads 0 this long
   // after an APB reset. The figures show a lag of 6 APB cycles at most.
@@ -58,6 +65,7 @@ module reset_ports_tb;
   localparam int BRINGUP = 384;
   localparam int PASS_REPORTS = 640;
   localparam int PASS_ROWS = 1664;
+  localparam int RELEASE_VECTORS = 3072;
   localparam int WORDS = 3712;
   localparam int PRECODER_FIRST = 0;
   localparam int PRECODER_SECOND = READOUT_BEATS;
@@ -103,6 +111,8 @@ module reset_ports_tb;
                                        "APB side has a request to take"};
   localparam string RULE_KNOWN = {"interface specification, Resets: tvalid, tready and the APB outputs are known once ",
                                   "their domain has been reset"};
+  localparam string RULE_PLACEMENT = {"testbench: the replay of the second UNITS value starts at the edge at which ",
+                                      "the third write completes"};
   localparam string RULE_PORTS_LOW = {"interface specification, Resets: report_tready, request_tready and ",
                                       "precoder_tvalid are low from the third rising edge of core_clk after core_rst_n ",
                                       "falls, metric_tvalid from the fourth"};
@@ -583,6 +593,7 @@ module reset_ports_tb;
     $readmemh({folder, "/bringup.hex"}, words, BRINGUP);
     $readmemh({folder, "/pass_reports.hex"}, words, PASS_REPORTS);
     $readmemh({folder, "/pass_rows.hex"}, words, PASS_ROWS);
+    $readmemh({folder, "/release.hex"}, words, RELEASE_VECTORS);
     $readmemh({folder, "/readout_first_precoder.hex"}, precoders, PRECODER_FIRST);
     $readmemh({folder, "/readout_second_precoder.hex"}, precoders, PRECODER_SECOND);
     $readmemh({folder, "/readout_empty_precoder.hex"}, precoders, PRECODER_EMPTY);
@@ -590,6 +601,7 @@ module reset_ports_tb;
     return words[READOUT_FIRST] inside {[2 : 63]} && words[READOUT_SECOND] inside {[2 : 63]}
            && words[ONE_BEAT] == 1 && words[BRINGUP] inside {[1 : 8]} && words[ENABLE_VECTORS] inside {[2 : 63]}
            && words[PASS_REPORTS] inside {[2 : 63]} && words[PASS_ROWS] inside {[1 : 63]}
+           && words[RELEASE_VECTORS] == 3 && words[RELEASE_VECTORS + 4] inside {[2 : 63]}
            && precoders[PRECODER_FIRST] !== '1 && precoders[PRECODER_EMPTY] === '0
            && precoders[PRECODERS - 1] !== '1;
   endfunction
@@ -1578,6 +1590,155 @@ module reset_ports_tb;
     finish();
   endtask
 
+  // Core release against a replay that misses the last write
+  realtime replay_started_at = -1.0;
+  logic replay_request_before;
+
+  // Read the request just after each APB edge. Verilator ran a block that
+  // waited on this reference alone only once, at the start of the run.
+  always @(posedge apb_clk) begin
+    #0.001;
+    if (replay_request !== replay_request_before)
+      replay_started_at = $realtime - 0.001;
+    replay_request_before = replay_request;
+  end
+
+  function automatic bit row_is(int place);
+    if (metric_seen.size() != int'(words[place]))
+      return 1'b0;
+    foreach (metric_seen[i])
+      if (metric_seen[i] !== words[place + 1 + i])
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
+  // Write UNITS three times back to back with the core in reset. The first
+  // write starts a replay and the second sets pending while it is out, so the
+  // replay of the second value starts at the edge at which the third write
+  // completes and misses it. The core is released shift ns after the time
+  // that makes it leave reset at that edge.
+  task automatic release_trial(input real shift, output realtime left_after, output int row_units);
+    int last_row;
+    int carried_row;
+    realtime written;
+    realtime left;
+    realtime since_edge;
+    bit accepted;
+    int polls;
+    bit ready;
+
+    @(negedge core_clk);
+    core_rst_n = 1'b0;
+    in_report = 1'b0;
+    repeat (2) @(negedge apb_clk);
+    clear_streams();
+    last_row = queue_report(RELEASE_VECTORS + 4);
+    carried_row = last_row + int'(words[last_row]) + 1;
+    accepted = 1'b0;
+    fork
+      begin
+        apb_keep = 1'b1;
+        apb_write(ADDR_UNITS, words[RELEASE_VECTORS + 1]);
+        apb_write(ADDR_UNITS, words[RELEASE_VECTORS + 2]);
+        apb_keep = 1'b0;
+        apb_write(ADDR_UNITS, words[RELEASE_VECTORS + 3]);
+        written = apb_done_time;
+        if (replay_started_at != written)
+          violation($sformatf("the replay started %0.1f ns after the write of UNITS = %0d completed, not at its edge",
+                              replay_started_at - written, words[RELEASE_VECTORS + 3]), RULE_PLACEMENT);
+      end
+      begin
+        // Chained writes complete two APB cycles apart
+        @(apb_done);
+        #(4.0 * APB_PERIOD - (LEAVE_RESET_EDGE - 1) * period_ns + shift);
+
+        // Keep the release 20 ps clear of a core_clk edge, where the
+        // synchronizer and this count could take different edges as the first
+        since_edge = $realtime - last_edge_time;
+        if (since_edge < 0.005 || since_edge > period_ns - 0.005)
+          #0.02;
+        core_rst_n = 1'b1;
+        fork
+          begin
+            repeat (LEAVE_RESET_EDGE) @(posedge core_clk);
+            left = $realtime;
+          end
+          offer_report(HEADER_WAIT, accepted);
+        join
+      end
+    join
+    left_after = left - written;
+    if (!accepted)
+      violation($sformatf("header offered at the release not accepted within %0d cycles", HEADER_WAIT), RULE_ACCEPT);
+    wait_rows(1);
+
+    row_units = -1;
+    if (row_is(last_row))
+      row_units = int'(words[RELEASE_VECTORS + 3]);
+    else if (row_is(carried_row))
+      row_units = int'(words[RELEASE_VECTORS + 2]);
+    wait_ready(polls, ready);
+    if (!ready)
+      violation("STATUS never read CORE_READY and CONFIG_SYNCED after the release", RULE_RECOVERY);
+  endtask
+
+  task automatic release_at_replay();
+    int last_units;
+    int carried_units;
+    int steps [4];
+    int last_rows [4];
+    int carried_rows [4];
+    string group_names [4] = '{"before the write", "at the first edge after it", "at the second edge",
+                               "at the third edge or later"};
+    last_units = int'(words[RELEASE_VECTORS + 3]);
+    carried_units = int'(words[RELEASE_VECTORS + 2]);
+    start("release_at_replay", $sformatf(
+          "UNITS written %0d, %0d and %0d with core_rst_n low, released %0.1f to %0.1f ns from %0d core periods before the last write's edge in %0.1f ns steps, a report offered at the release",
+          words[RELEASE_VECTORS + 1], carried_units, last_units, RELEASE_FIRST, RELEASE_LAST, LEAVE_RESET_EDGE - 1,
+          RELEASE_STEP));
+    restart();
+    for (int i = 0; i < 4; i++) begin
+      steps[i] = 0;
+      last_rows[i] = 0;
+      carried_rows[i] = 0;
+    end
+
+    // Group the steps by the core_clk edge after the last write at which the core left reset
+    for (int step = 0; RELEASE_FIRST + step * RELEASE_STEP <= RELEASE_LAST + 1.0e-6; step++) begin
+      real shift;
+      realtime left_after;
+      int row_units;
+      int group;
+      shift = RELEASE_FIRST + step * RELEASE_STEP;
+      release_trial(shift, left_after, row_units);
+      group = left_after <= 0.0 ? 0 : int'($ceil(left_after / period_ns - 1.0e-6));
+      if (group > 3)
+        group = 3;
+      steps[group]++;
+      if (row_units == last_units)
+        last_rows[group]++;
+      if (row_units == carried_units)
+        carried_rows[group]++;
+
+      // Require the last value once the write completed before the core left reset
+      if (left_after > 0.0 && row_units != last_units)
+        violation($sformatf("release shifted %0.1f ns: the core left reset %0.2f ns after UNITS = %0d was written, but the first row is %s",
+                            shift, left_after, last_units,
+                            row_units < 0 ? "neither expected row" : $sformatf("that of UNITS = %0d", row_units)),
+                  RULE_REPLAY_WRITES);
+      if (left_after <= 0.0 && row_units < 0)
+        violation($sformatf("release shifted %0.1f ns: the core left reset %0.2f ns before UNITS = %0d was written, and the first row is that of neither UNITS = %0d nor %0d",
+                            shift, -left_after, last_units, carried_units, last_units), RULE_REPLAY_WRITES);
+    end
+    for (int i = 0; i < 4; i++)
+      note($sformatf("core left reset %s: %0d steps, rows of UNITS = %0d: %0d, of UNITS = %0d: %0d", group_names[i],
+                     steps[i], last_units, last_rows[i], carried_units, carried_rows[i]));
+    check(steps[1] > 0 && steps[2] > 0,
+          $sformatf("the core left reset at the first edge after the write in %0d steps and at the second in %0d",
+                    steps[1], steps[2]), RULE_PLACEMENT);
+    finish();
+  endtask
+
   // Run every scenario
   initial begin
     string folder;
@@ -1614,6 +1775,7 @@ module reset_ports_tb;
 
     crossing_sweep();
     figures();
+    release_at_replay();
 
     $display("");
     if (failures == 0) begin

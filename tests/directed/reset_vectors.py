@@ -27,6 +27,10 @@ BRINGUP_PLANS = (
     ((19, 22), (25, 20), (33, 21), (9, 28)),
 )
 
+# UNITS written back to back while the core is in reset. The replay that
+# starts as the last write completes carries the one before it.
+RELEASE_UNITS = (10, 20, 7)
+
 
 def counted(words):
     return [len(words)] + list(words)
@@ -144,6 +148,26 @@ def enable_vectors(case, out):
     write_words(out / "one_beat.hex", counted(single), 16)
 
 
+def release_vectors(case, out):
+    report = model.pack_report(case.make_report(2, 7, L=4, M=4))
+    rows = {}
+    for units in RELEASE_UNITS + (model.RESET_VALUES[model.UNITS_ADDRESS],):
+        result = fresh_block(units).report(report)
+        if result.dropped:
+            sys.exit(f"reset_vectors: release report dropped at UNITS = {units}")
+        rows[units] = result.row
+
+    # The last value and the one the early replay carries must each show in the row
+    last, carried = RELEASE_UNITS[-1], RELEASE_UNITS[-2]
+    for units, row in rows.items():
+        if units != last and row == rows[last]:
+            sys.exit(f"reset_vectors: UNITS {units} and {last} give the same row")
+        if units not in (last, carried) and row == rows[carried]:
+            sys.exit(f"reset_vectors: UNITS {units} and {carried} give the same row")
+    words = counted(RELEASE_UNITS) + counted(report) + counted(rows[last]) + counted(rows[carried])
+    write_words(out / "release.hex", words, 16)
+
+
 def main(argv=None):
     parser = argparse.ArgumentParser(description="Write the reports and expected outputs of the reset port checks.")
     parser.add_argument("--out", type=Path, required=True)
@@ -155,6 +179,7 @@ def main(argv=None):
     pass_vectors(case, arguments.out)
     bringup_vectors(case, arguments.out)
     enable_vectors(case, arguments.out)
+    release_vectors(case, arguments.out)
 
 
 if __name__ == "__main__":
