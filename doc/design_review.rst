@@ -19,7 +19,13 @@ two-entry stream slice (S11 to S21). Both reviews ran the bench, the stream
 checks and the reset check, and directed simulations of their own (the
 expander against its previous RTL one cycle later over about 189,000 ports,
 the slice against its previous RTL over 1,200,000 cycles in two simulators,
-each also failing on deliberate faults). Those directed benches stayed in
+each also failing on deliberate faults). The core reset hold and the
+crossing's handshakes of release 1.3 were reviewed the same way (C1 and C2),
+with a sweep of release times against a synchronizer that resolves one edge
+late and random resets of both domains, 2,000 rounds a seed with and without
+metastable synchronizers. That review found the reset hold sound at every
+phase of a pass and a readout, held data stable and no deadlock in about
+12,000 rounds. Those directed benches stayed in
 scratch folders and are not part of the repository. Each row gives the failing case as found, its
 severity, the fix that the specification now carries, and the test or run
 that covers it. Bench runs are named by their case (``+case=NAME``). Where
@@ -78,7 +84,7 @@ README's table of results gives the current state.
    * - R9
      - With a 100 um bump array assumed, the top's static drop was 12 to 18 mV against 10.5 mV.
      - medium
-     - The top is an inner block fed at its M9 straps by the SoC grid. The drop limit is shared, 1.5% in the partition and 1.5% at the top.
+     - The top is an inner block fed at its M7 straps, its highest layer, by the SoC grid. The drop limit is shared, 1.5% in the partition and 1.5% at the top.
      - sign-off ``ir``: 0.38% in the partition; 3.5% at the top, which is open (the grid over the partitions must be denser)
    * - R10
      - Without slack in the base quantizer stage the rounding ECO would need a register stage, 72 flops and about 144 hold buffers, over the 250-cell limit. Chains stitched near 500 flops left no room.
@@ -290,4 +296,13 @@ README's table of results gives the current state.
      - low
      - The plan expects fewer than 300 and defines how the count is taken.
      - ECO count script
-
+   * - C1
+     - A replay started at the apb_clk edge where the APB side's view of the core's call dropped, with a write completing at that edge. With the request's synchronizer one edge late, the core raised its new call first and opened its ports on the older sample (37 of 2,001 trials, 10 with a write missed).
+     - medium
+     - The core raises its call only after three cycles of the call seen dropped, and the constraints state that the order rests on the crossing paths' one-period bound.
+     - review's late-synchronizer sweep, 0 of 2,001 after the fix (not in the repository); ``make reset-ports-check`` runs without metastability
+   * - C2
+     - A short APB reset pulse just after a core reset: the core side of the handshake left reset two core cycles after the pin, before the APB side cleared its request, and the core took the last sample again and opened its ports on it (3 to 6 in 2,000 random rounds a seed).
+     - medium
+     - The core side of the APB reset is held 48 core cycles (``u_apb_core_reset_hold``), and a call for a replay is dropped while it lasts.
+     - review's random-reset bench, 0 in 2,000 rounds for each of five seeds after the fix (not in the repository)
