@@ -300,9 +300,9 @@ README's table of results gives the current state.
      - A replay started at the apb_clk edge where the APB side's view of the core's call dropped, with a write completing at that edge. With the request's synchronizer one edge late, the core raised its new call first and opened its ports on the older sample (37 of 2,001 trials, 10 with a write missed).
      - medium
      - The core raises its call only after three cycles of the call seen dropped, and the constraints state that the order rests on the crossing paths' one-period bound.
-     - review's late-synchronizer sweep, 0 of 2,001 after the fix (not in the repository); ``make reset-ports-check`` runs without metastability
+     - review's late-synchronizer sweep, 0 of 2,001 after the fix; ``release_at_call_drop`` with the request's synchronizer one edge late (``make reset-ports-check-late``)
    * - C2
      - A short APB reset pulse just after a core reset: the core side of the handshake left reset two core cycles after the pin, before the APB side cleared its request, and the core took the last sample again and opened its ports on it (3 to 6 in 2,000 random rounds a seed).
      - medium
      - The core side of the APB reset is held 48 core cycles (``u_apb_core_reset_hold``), and a call for a replay is dropped while it lasts.
-     - review's random-reset bench, 0 in 2,000 rounds for each of five seeds after the fix (not in the repository)
+     - review's random-reset bench, 0 in 2,000 rounds for each of five seeds after the fix; ``apb_pulse_after_release``

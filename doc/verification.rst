@@ -163,6 +163,12 @@ random value and the four-state simulator starts them unknown.
    * - ``release_at_replay``
      - ``UNITS`` written 10, 20 and 7 back to back during a core reset, so that 7 completes at the edge at which the replay of 20 starts, and ``core_rst_n`` released 17 core periods before that edge, shifted from −2 to +2 ns in 0.1 ns steps, a report offered at the release
      - Resets: the first row uses ``UNITS`` = 7 whenever the core leaves reset (the 18th ``core_clk`` edge after the release) after that write completed, and 20 or 7 otherwise
+   * - ``apb_pulse_after_release``
+     - ``UNITS`` = 20 in force, a core reset just after the sample of the core's call is raised, so that the core acknowledges it in reset, ``UNITS`` = 7 written two APB cycles later, the core leaving reset 0.5 to 3.5 ns after that write in 1 ns steps, and ``apb_rst_n`` low for 3 ns from 0 to 8 ns after that in 0.5 ns steps (68 steps), a report offered at the release
+     - Resets: the first row uses ``UNITS`` = 7 or, after the APB reset, the reset values, and ``UNITS`` and ``K0`` read back their reset values
+   * - ``release_at_call_drop``
+     - ``UNITS`` = 20 in force, the core's call cut by a core reset after one ``apb_clk`` edge has taken it, so that its sample is raised at the edge where the APB side's view of the call drops and ``UNITS`` = 7 is written, and the core leaving reset −1 to +3 ns from that edge in 0.1 ns steps, a report offered at the release
+     - Resets: the first row uses ``UNITS`` = 7 whenever the core leaves reset after that write completed, and 20 or 7 otherwise
 
 A monitor on 16 signals of the crossing, named in one block of the
 testbench, fails any change of held data while its handshake is open:
@@ -171,10 +177,29 @@ testbench, fails any change of held data while its handshake is open:
 ``errors_request`` differs from ``errors_ack_sync`` or, with the APB side
 out of reset, ``errors_request_sync`` from ``errors_ack``.
 
-Run it with ``make reset-ports-check`` (both simulators, about a minute),
-which ``make signoff`` and CI run. It passes only with exit status 0 and one
-``RESET PORTS CHECK PASS`` line. On the RTL of commit 33c5420 every scenario
-but the longer readout resets fails: ``report_tready`` rises 4.4 ns after
+``apb_pulse_after_release`` and ``release_at_call_drop`` read three signals
+of the crossing to place their stimulus (the replay request, the call mark
+of its data and the core's call) and judge only at the ports.
+
+To reproduce a synchronizer whose first stage resolves late,
+``make reset-ports-check-late`` builds the testbench in Verilator with
+``tests/directed/sync_cell_late.sv`` in place of ``rtl/common/sync_cell.sv``.
+In the instances named by ``+late_sync=NAME,NAME``, the model's first stage
+takes every change one edge late, and with ``+late_seed=N`` every instance
+does so at random. It never holds a change for two edges in a row. The
+target makes the replay request's synchronizer (``u_request_sync``) late and
+runs ``release_at_call_drop`` alone, which then also fails unless that
+synchronizer was late at least once. You can change both with
+``RESET_PORTS_LATE`` and ``RESET_PORTS_LATE_SCENARIOS``. Random late edges
+also lengthen the crossing times that the directed scenarios rely on to
+place their stimulus and to wait for ``STATUS``, so a failure in that mode
+must be traced before it is taken as a fault.
+
+Run it with ``make reset-ports-check`` (both simulators and the late run,
+about a minute and a half), which ``make signoff`` and CI run. Each run
+passes only with exit status 0 and one ``RESET PORTS CHECK PASS`` line. On
+the RTL of commit 33c5420 every scenario but the longer readout resets
+fails: ``report_tready`` rises 4.4 ns after
 the release and the report uses the old ``K0``, a report is admitted while
 ``ENABLE`` is 0, a precoder beat leaves at edge 5 after a third-period reset,
 12 rows differ after a cut pass, and ``errors_held`` changes from 8 to 0
@@ -191,14 +216,30 @@ cycles from a write's completion to the value in force in the core, 8 to a
 ``STATUS`` read that returns ``CONFIG_SYNCED`` 1, 2 for ``CORE_READY`` to
 follow the core, and 6 for ``ERRORS``. After a core reset the first
 ``report_tready`` came 60 or 61 ``core_clk`` edges after the release. In
-RTL, every flag is low at the first edge after ``core_rst_n`` falls. The
-testbench cannot show a bitwise mix of two counts, since nothing in the RTL
-models metastability, and it runs on RTL only.
+RTL, every flag is low at the first edge after ``core_rst_n`` falls. Only
+the late run models metastability, and its model delays a whole change by
+one edge. The testbench therefore cannot show a bitwise mix of two counts or
+a synchronizer that resolves more than one edge late, and it runs on RTL
+only.
 
 Each of these checks was therefore seen to fail before its fix (design
 review rows S5 to S10). With the fixes of commits c9833c9, 8093100, d08c142
 and the decoder's one-beat fix after them, all 95 checks pass in both
 simulators.
+
+The last two scenarios cover design review rows C1 and C2. On the RTL of
+commit 08bb4b1, before their fix, ``apb_pulse_after_release`` fails in 36
+of its 68 steps in both simulators, the first with the core leaving reset
+0.80 ns after ``UNITS`` = 7 was written and a first row at ``UNITS`` = 20.
+``release_at_call_drop`` passes there in both simulators, because with
+two-edge synchronizers the old sample and the core's new call reach the
+core at the same edge. In the late run it fails in 14 of 41 steps, the
+first with the core leaving reset 0.36 ns after the write and a first row
+at ``UNITS`` = 20. The read-back and placement checks were seen to fail on
+broken copies of the fixed RTL (registers that keep ``UNITS`` through an
+APB reset, a call mark that follows the request). With the fix of commit
+e364adf, all 266 checks pass in both simulators and the 4 of the late run
+pass.
 
 Bound checks
 ------------

@@ -118,7 +118,7 @@ RESET_PORTS_DIR ?= $(CHECK_DIR)/reset_ports
 RESET_PORTS_FILES := $(RTL) $(MODELS) tests/directed/reset_ports_tb.sv
 RESET_PORTS_SEED ?= 1
 RESET_PORTS_ARGS = +vectors=$(RESET_PORTS_DIR)/vectors +period_ns=$(BENCH_PERIOD_NS) +seed=$(RESET_PORTS_SEED)
-RESET_PORTS_LINES := '^scenario |^  (pass|FAIL|cycle)|^       rule|^measured: |^RESET PORTS CHECK|^reset ports check|%Error|ERROR|FATAL'
+RESET_PORTS_LINES := '^scenario |^  (pass|FAIL|cycle)|^       rule|^measured: |^RESET PORTS CHECK|^reset ports check|^late synchronizer|%Error|ERROR|FATAL'
 
 # Pass a run only on a zero status, one verdict line that passes and none
 # that fails: $(call reset_ports_verdict,LOG,NAME)
@@ -130,9 +130,9 @@ if [ $$status -ne 0 ] || [ "$$(grep -c '^RESET PORTS CHECK PASS' $(1))" -ne 1 ] 
 echo "reset-ports-check $(2): pass"
 endef
 
-.PHONY: reset-ports-check reset-ports-check-verilator reset-ports-check-simulator reset-ports-vectors
+.PHONY: reset-ports-check reset-ports-check-verilator reset-ports-check-simulator reset-ports-check-late reset-ports-vectors
 reset-ports-check:
-	@failed=; for run in verilator simulator; do \
+	@failed=; for run in verilator simulator late; do \
 	  $(MAKE) --no-print-directory reset-ports-check-$$run || failed="$$failed $$run"; done; \
 	if [ -n "$$failed" ]; then echo "reset-ports-check: FAIL in$$failed"; exit 1; fi; \
 	echo "reset-ports-check: pass"
@@ -166,6 +166,27 @@ reset-ports-check-simulator: reset-ports-vectors
 	@status=0; $(call RTL_SIM,$(RESET_PORTS_DIR)/simulator/files.f,reset_ports_tb,$(RESET_PORTS_DIR)/simulator/sim.log) \
 	  || status=$$?; \
 	$(call reset_ports_verdict,$(RESET_PORTS_DIR)/simulator/sim.log,simulator)
+
+# Synchronizers that resolve late, by instance or at random from a seed
+# (RESET_PORTS_LATE=+late_seed=N), in place of the RTL's sync_cell
+RESET_PORTS_LATE_FILES := $(filter-out rtl/common/sync_cell.sv,$(RTL)) $(MODELS) tests/directed/sync_cell_late.sv \
+  tests/directed/reset_ports_tb.sv
+RESET_PORTS_LATE ?= +late_sync=u_config_crossing.u_request_sync
+RESET_PORTS_LATE_SCENARIOS ?= release_at_call_drop
+
+reset-ports-check-late: reset-ports-vectors
+	@rm -rf $(RESET_PORTS_DIR)/late && mkdir -p $(RESET_PORTS_DIR)/late
+	@printf '%s\n' $(RESET_PORTS_LATE_FILES) > $(RESET_PORTS_DIR)/late/files.f
+	@echo "reset-ports-check late: building with the late synchronizer model, log in $(RESET_PORTS_DIR)/late/build.log"
+	@verilator --binary --timing -Wno-fatal -j $(CHECK_THREADS) --x-assign unique --x-initial unique -DSYNC_CELL_LATE \
+	  --top-module reset_ports_tb -Mdir $(RESET_PORTS_DIR)/late/obj -f $(RESET_PORTS_DIR)/late/files.f \
+	  > $(RESET_PORTS_DIR)/late/build.log 2>&1 \
+	  || $(call show_failure,$(RESET_PORTS_DIR)/late/build.log,no late synchronizer build)
+	@echo "reset-ports-check late: running $(RESET_PORTS_LATE_SCENARIOS) with $(RESET_PORTS_LATE), log in $(RESET_PORTS_DIR)/late/sim.log"
+	@status=0; timeout $(CHECK_TIME_LIMIT) $(RESET_PORTS_DIR)/late/obj/Vreset_ports_tb $(RESET_PORTS_ARGS) \
+	  +run=verilator-late +scenarios=$(RESET_PORTS_LATE_SCENARIOS) $(RESET_PORTS_LATE) \
+	  +verilator+rand+reset+2 +verilator+seed+$(RESET_PORTS_SEED) > $(RESET_PORTS_DIR)/late/sim.log 2>&1 || status=$$?; \
+	$(call reset_ports_verdict,$(RESET_PORTS_DIR)/late/sim.log,late)
 
 # Flat timing, one session a corner and mode: setup and hold at SS, hold at FF
 FLAT_TOP_NETLIST ?= $(BUILD_DIR)/$(TOP_DESIGN)/6_final.v

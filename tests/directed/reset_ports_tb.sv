@@ -32,6 +32,16 @@ module reset_ports_tb;
   localparam real RELEASE_FIRST = -2.0;
   localparam real RELEASE_LAST = 2.0;
   localparam real RELEASE_STEP = 0.1;
+  localparam real PULSE_SHIFT_FIRST = 0.5;
+  localparam real PULSE_SHIFT_LAST = 3.5;
+  localparam real PULSE_SHIFT_STEP = 1.0;
+  localparam real PULSE_DELAY_FIRST = 0.0;
+  localparam real PULSE_DELAY_LAST = 8.0;
+  localparam real PULSE_DELAY_STEP = 0.5;
+  localparam real CALL_SHIFT_FIRST = -1.0;
+  localparam real CALL_SHIFT_LAST = 3.0;
+  localparam real CALL_SHIFT_STEP = 0.1;
+  localparam int CALL_WAIT = 200;
 
   // Rising edges of core_clk after core_rst_n falls from which the flags are
   // low, as the layout is timed. A beat that moves before is lost.
@@ -66,6 +76,7 @@ module reset_ports_tb;
   localparam int PASS_REPORTS = 640;
   localparam int PASS_ROWS = 1664;
   localparam int RELEASE_VECTORS = 3072;
+  localparam int RACE_VECTORS = 3200;
   localparam int WORDS = 3712;
   localparam int PRECODER_FIRST = 0;
   localparam int PRECODER_SECOND = READOUT_BEATS;
@@ -113,6 +124,14 @@ module reset_ports_tb;
                                   "their domain has been reset"};
   localparam string RULE_PLACEMENT = {"testbench: the replay of the second UNITS value starts at the edge at which ",
                                       "the third write completes"};
+  localparam string RULE_APB_AFTER_RELEASE = {"interface specification, Resets: the first report after a core reset ",
+                                              "uses the values written before the core left reset, or the reset values ",
+                                              "once an APB reset has followed"};
+  localparam string RULE_APB_RESET = {"interface specification, Resets: an APB reset returns the registers to their ",
+                                      "reset values"};
+  localparam string RULE_RACE_PLACEMENT = {"testbench: the sample of the core's call is raised at a known APB edge, the ",
+                                           "write completes at the edge that the scenario needs, and a late synchronizer ",
+                                           "is late at least once"};
   localparam string RULE_PORTS_LOW = {"interface specification, Resets: report_tready, request_tready and ",
                                       "precoder_tvalid are low from the third rising edge of core_clk after core_rst_n ",
                                       "falls, metric_tvalid from the fourth"};
@@ -206,7 +225,8 @@ module reset_ports_tb;
     .scan_out        (scan_out)
   );
 
-  // Crossing internals, the only hierarchical references of the testbench.
+  // Crossing internals, the only hierarchical references of the testbench
+  // apart from the late synchronizer's count in the late run.
   // The replay data are 13 bits wide in older revisions, zero-extended here.
   wire        replay_request      = dut.u_config_crossing.replay_request;
   wire        replay_ack_sync     = dut.u_config_crossing.replay_ack_sync;
@@ -224,6 +244,7 @@ module reset_ports_tb;
   wire        apb_core_ready      = dut.u_config_crossing.apb_core_ready;
   wire [12:0] core_config         = {dut.u_config_crossing.core_enable, dut.u_config_crossing.core_units,
                                      dut.u_config_crossing.core_k0};
+  wire        replay_want         = dut.u_config_crossing.replay_want;
 
   // Vectors from the reference model
   logic [63:0] words [WORDS];
@@ -594,6 +615,7 @@ module reset_ports_tb;
     $readmemh({folder, "/pass_reports.hex"}, words, PASS_REPORTS);
     $readmemh({folder, "/pass_rows.hex"}, words, PASS_ROWS);
     $readmemh({folder, "/release.hex"}, words, RELEASE_VECTORS);
+    $readmemh({folder, "/race.hex"}, words, RACE_VECTORS);
     $readmemh({folder, "/readout_first_precoder.hex"}, precoders, PRECODER_FIRST);
     $readmemh({folder, "/readout_second_precoder.hex"}, precoders, PRECODER_SECOND);
     $readmemh({folder, "/readout_empty_precoder.hex"}, precoders, PRECODER_EMPTY);
@@ -602,6 +624,7 @@ module reset_ports_tb;
            && words[ONE_BEAT] == 1 && words[BRINGUP] inside {[1 : 8]} && words[ENABLE_VECTORS] inside {[2 : 63]}
            && words[PASS_REPORTS] inside {[2 : 63]} && words[PASS_ROWS] inside {[1 : 63]}
            && words[RELEASE_VECTORS] == 3 && words[RELEASE_VECTORS + 4] inside {[2 : 63]}
+           && words[RACE_VECTORS] == 2 && words[RACE_VECTORS + 3] inside {[2 : 63]}
            && precoders[PRECODER_FIRST] !== '1 && precoders[PRECODER_EMPTY] === '0
            && precoders[PRECODERS - 1] !== '1;
   endfunction
@@ -1739,6 +1762,320 @@ module reset_ports_tb;
     finish();
   endtask
 
+  // Races of the crossing after a core reset. The report and its rows at
+  // the written value, the held value and the reset values follow the two
+  // UNITS values in the race vectors.
+  localparam int RACE_HELD = RACE_VECTORS + 1;
+  localparam int RACE_WRITTEN = RACE_VECTORS + 2;
+  localparam int RACE_REPORT = RACE_VECTORS + 3;
+
+  function automatic string race_row();
+    int place;
+    string kinds [3] = '{"written", "held", "reset"};
+    place = RACE_REPORT + int'(words[RACE_REPORT]) + 1;
+    foreach (kinds[i]) begin
+      if (row_is(place))
+        return kinds[i];
+      place += int'(words[place]) + 1;
+    end
+    return "none";
+  endfunction
+
+  function automatic string race_row_text(string kind);
+    case (kind)
+      "written": return $sformatf("that of UNITS = %0d", words[RACE_WRITTEN]);
+      "held": return $sformatf("that of UNITS = %0d", words[RACE_HELD]);
+      "reset": return "that of the reset values";
+      default: return "none of the expected rows";
+    endcase
+  endfunction
+
+  // Put the held value in force, with the handshake idle and the request low
+  task automatic hold_race_value(output bit ready);
+    int polls;
+    apb_write(ADDR_UNITS, 32'(words[RACE_HELD]));
+    wait_ready(polls, ready);
+    if (replay_request === 1'b1) begin
+      apb_write(ADDR_UNITS, 32'(words[RACE_HELD]));
+      wait_ready(polls, ready);
+    end
+    if (!ready || replay_request !== 1'b0)
+      violation($sformatf("UNITS = %0d not in force with the request low", words[RACE_HELD]), RULE_RACE_PLACEMENT);
+  endtask
+
+  function automatic bit near(realtime first, realtime second);
+    return first - second < 0.01 && second - first < 0.01;
+  endfunction
+
+  // Release the core at release_at and offer the report until it is taken.
+  // With pulse_delay zero or more, pulse apb_rst_n that long after the core
+  // left reset.
+  task automatic release_with_race_report(input realtime release_at, input real pulse_delay, output realtime left,
+                                          output bit accepted);
+    realtime since_edge;
+    #(release_at - $realtime);
+    since_edge = $realtime - last_edge_time;
+    if (since_edge < 0.005 || since_edge > period_ns - 0.005)
+      #0.02;
+    core_rst_n = 1'b1;
+    fork
+      begin
+        repeat (LEAVE_RESET_EDGE) @(posedge core_clk);
+        left = $realtime;
+        if (pulse_delay >= 0.0) begin
+          #(pulse_delay);
+          apb_rst_n = 1'b0;
+          #(APB_SHORT_RESET);
+          apb_rst_n = 1'b1;
+        end
+      end
+      offer_report(HEADER_WAIT, accepted);
+    join
+  endtask
+
+  // A core reset as the sample of the core's call is raised, so that the
+  // core acknowledges it in reset, and UNITS written two APB cycles later
+  // while the request is still open. The core leaves reset release_shift
+  // after that write, and apb_rst_n falls pulse_delay after that.
+  task automatic pulse_trial(input real release_shift, input real pulse_delay, output realtime left_after,
+                             output string row_kind);
+    realtime sampled;
+    realtime written;
+    realtime left;
+    realtime last_start;
+    logic [31:0] value;
+    bit ready;
+    bit accepted;
+    int polls;
+    int waited;
+
+    hold_race_value(ready);
+
+    // Reset the core and wait for the sample that answers its call
+    core_pulse(LONG_RESET_CYCLES, 0.5);
+    last_start = replay_started_at;
+    waited = 0;
+    do begin
+      @(posedge apb_clk);
+      #0.002;
+      waited++;
+    end while (replay_started_at == last_start && waited < APB_WAIT);
+    sampled = replay_started_at;
+    if (replay_started_at == last_start || replay_request !== 1'b1 || replay_data[13] !== 1'b1)
+      violation("no sample with the call mark raised the request after the core reset", RULE_RACE_PLACEMENT);
+
+    clear_streams();
+    void'(queue_report(RACE_REPORT));
+    fork
+      begin
+        apb_write(ADDR_UNITS, 32'(words[RACE_WRITTEN]));
+        written = apb_done_time;
+      end
+      begin
+        #0.3;
+        core_rst_n = 1'b0;
+        in_report = 1'b0;
+        release_with_race_report(sampled + 2.0 * APB_PERIOD - (LEAVE_RESET_EDGE - 1) * period_ns + release_shift,
+                                 pulse_delay, left, accepted);
+      end
+    join
+    left_after = left - written;
+    if (!near(written, sampled + 2.0 * APB_PERIOD) || left_after <= 0.0)
+      violation($sformatf("write completed %0.1f ns after the sample and %0.2f ns before the core left reset",
+                          written - sampled, left_after), RULE_RACE_PLACEMENT);
+    if (!accepted)
+      violation($sformatf("header offered at the release not accepted within %0d cycles", HEADER_WAIT), RULE_ACCEPT);
+    wait_rows(1);
+
+    row_kind = race_row();
+    if (row_kind != "written" && row_kind != "reset")
+      violation($sformatf("core left reset %0.2f ns after UNITS = %0d was written, apb_rst_n fell %0.1f ns later, but the first row is %s",
+                          left_after, words[RACE_WRITTEN], pulse_delay, race_row_text(row_kind)),
+                RULE_APB_AFTER_RELEASE);
+
+    wait_ready(polls, ready);
+    if (!ready)
+      violation("STATUS never read CORE_READY and CONFIG_SYNCED after the APB reset", RULE_RECOVERY);
+    apb_read(ADDR_UNITS, value);
+    if (value !== RESET_UNITS)
+      violation($sformatf("UNITS reads %0d after the APB reset", value), RULE_APB_RESET);
+    apb_read(ADDR_K0, value);
+    if (value !== RESET_K0)
+      violation($sformatf("K0 reads %0d after the APB reset", value), RULE_APB_RESET);
+  endtask
+
+  task automatic apb_pulse_after_release();
+    int steps;
+    int written_rows;
+    int reset_rows;
+    int held_rows;
+    start("apb_pulse_after_release", $sformatf(
+          "UNITS = %0d in force, a core reset as the sample of its call is raised, UNITS = %0d written two APB cycles later, the core leaving reset %0.1f to %0.1f ns after that write in %0.1f ns steps, apb_rst_n low for %0.1f ns from %0.1f to %0.1f ns after that in %0.1f ns steps, a report offered at the release",
+          words[RACE_HELD], words[RACE_WRITTEN], PULSE_SHIFT_FIRST, PULSE_SHIFT_LAST, PULSE_SHIFT_STEP, APB_SHORT_RESET,
+          PULSE_DELAY_FIRST, PULSE_DELAY_LAST, PULSE_DELAY_STEP));
+    restart();
+    steps = 0;
+    for (int shift_step = 0; PULSE_SHIFT_FIRST + shift_step * PULSE_SHIFT_STEP <= PULSE_SHIFT_LAST + 1.0e-6;
+         shift_step++) begin
+      real shift;
+      realtime left_most;
+      shift = PULSE_SHIFT_FIRST + shift_step * PULSE_SHIFT_STEP;
+      written_rows = 0;
+      reset_rows = 0;
+      held_rows = 0;
+      left_most = 0.0;
+      for (int delay_step = 0; PULSE_DELAY_FIRST + delay_step * PULSE_DELAY_STEP <= PULSE_DELAY_LAST + 1.0e-6;
+           delay_step++) begin
+        realtime left_after;
+        string row_kind;
+        pulse_trial(shift, PULSE_DELAY_FIRST + delay_step * PULSE_DELAY_STEP, left_after, row_kind);
+        steps++;
+        if (row_kind == "written")
+          written_rows++;
+        if (row_kind == "reset")
+          reset_rows++;
+        if (row_kind == "held")
+          held_rows++;
+        if (left_after > left_most)
+          left_most = left_after;
+      end
+      note($sformatf("core left reset up to %0.2f ns after the write: rows of UNITS = %0d: %0d, of the reset values: %0d, of UNITS = %0d: %0d",
+                     left_most, words[RACE_WRITTEN], written_rows, reset_rows, words[RACE_HELD], held_rows));
+    end
+    check(broken(RULE_RACE_PLACEMENT) == 0, $sformatf(
+          "in each of %0d steps the call's sample raised the request and the core left reset after the write", steps),
+          RULE_RACE_PLACEMENT);
+    finish();
+  endtask
+
+  // The core's call seen on one APB edge alone, so that the APB side samples
+  // for it at the edge at which its view of the call drops, as a write
+  // completes. The core is released so that it leaves reset shift after
+  // that edge.
+  task automatic call_trial(input real shift, output realtime left_after, output string row_kind);
+    realtime captured;
+    realtime written;
+    realtime sampled;
+    realtime left;
+    bit ready;
+    bit accepted;
+    bit mark;
+    int polls;
+    int waited;
+
+    hold_race_value(ready);
+
+    // Reset the core and wait for its call
+    core_pulse(LONG_RESET_CYCLES, 0.5);
+    waited = 0;
+    while (replay_want !== 1'b1 && waited < CALL_WAIT) begin
+      @(posedge core_clk);
+      #0.001;
+      waited++;
+    end
+    if (replay_want !== 1'b1)
+      violation($sformatf("no call for a replay within %0d cycles of the release", CALL_WAIT), RULE_RACE_PLACEMENT);
+    @(posedge apb_clk);
+    captured = $realtime;
+
+    clear_streams();
+    void'(queue_report(RACE_REPORT));
+    fork
+      begin
+        apb_write(ADDR_UNITS, 32'(words[RACE_WRITTEN]));
+        written = apb_done_time;
+        sampled = replay_started_at;
+        mark = replay_data[13];
+      end
+      begin
+        #0.5;
+        core_rst_n = 1'b0;
+        in_report = 1'b0;
+        release_with_race_report(captured + 2.0 * APB_PERIOD - (LEAVE_RESET_EDGE - 1) * period_ns + shift, -1.0,
+                                 left, accepted);
+      end
+    join
+    left_after = left - written;
+    if (!near(written, captured + 2.0 * APB_PERIOD) || !near(sampled, written) || mark !== 1'b1)
+      violation($sformatf("write completed %0.1f ns after the call was taken, the sample %0s at that edge",
+                          written - captured, !near(sampled, written) ? "not raised" :
+                          mark !== 1'b1 ? "raised without the call mark" : "raised"), RULE_RACE_PLACEMENT);
+    if (!accepted)
+      violation($sformatf("header offered at the release not accepted within %0d cycles", HEADER_WAIT), RULE_ACCEPT);
+    wait_rows(1);
+
+    row_kind = race_row();
+    if (left_after > 0.0 && row_kind != "written")
+      violation($sformatf("release shifted %0.1f ns: the core left reset %0.2f ns after UNITS = %0d was written, but the first row is %s",
+                          shift, left_after, words[RACE_WRITTEN], race_row_text(row_kind)), RULE_REPLAY_WRITES);
+    if (left_after <= 0.0 && row_kind != "written" && row_kind != "held")
+      violation($sformatf("release shifted %0.1f ns: the core left reset %0.2f ns before UNITS = %0d was written, and the first row is %s",
+                          shift, -left_after, words[RACE_WRITTEN], race_row_text(row_kind)), RULE_REPLAY_WRITES);
+    wait_ready(polls, ready);
+    if (!ready)
+      violation("STATUS never read CORE_READY and CONFIG_SYNCED after the release", RULE_RECOVERY);
+  endtask
+
+  task automatic release_at_call_drop();
+    int steps [4];
+    int written_rows [4];
+    int held_rows [4];
+    string group_names [4] = '{"before the write", "at the first edge after it", "at the second edge",
+                               "at the third edge or later"};
+    start("release_at_call_drop", $sformatf(
+          "UNITS = %0d in force, the core's call cut by a core reset after one APB edge, so that its sample is raised as UNITS = %0d is written and the APB side's view of the call drops, the core leaving reset %0.1f to %0.1f ns from that edge in %0.1f ns steps, a report offered at the release",
+          words[RACE_HELD], words[RACE_WRITTEN], CALL_SHIFT_FIRST, CALL_SHIFT_LAST, CALL_SHIFT_STEP));
+    restart();
+    for (int i = 0; i < 4; i++) begin
+      steps[i] = 0;
+      written_rows[i] = 0;
+      held_rows[i] = 0;
+    end
+    for (int step = 0; CALL_SHIFT_FIRST + step * CALL_SHIFT_STEP <= CALL_SHIFT_LAST + 1.0e-6; step++) begin
+      realtime left_after;
+      string row_kind;
+      int group;
+      call_trial(CALL_SHIFT_FIRST + step * CALL_SHIFT_STEP, left_after, row_kind);
+      group = left_after <= 0.0 ? 0 : int'($ceil(left_after / period_ns - 1.0e-6));
+      if (group > 3)
+        group = 3;
+      steps[group]++;
+      if (row_kind == "written")
+        written_rows[group]++;
+      if (row_kind == "held")
+        held_rows[group]++;
+    end
+    for (int i = 0; i < 4; i++)
+      note($sformatf("core left reset %s: %0d steps, rows of UNITS = %0d: %0d, of UNITS = %0d: %0d", group_names[i],
+                     steps[i], words[RACE_WRITTEN], written_rows[i], words[RACE_HELD], held_rows[i]));
+    check(steps[1] > 0 && steps[2] > 0 && broken(RULE_RACE_PLACEMENT) == 0, $sformatf(
+          "the sample was raised at the write's edge in every step, and the core left reset at the first edge after it in %0d steps and at the second in %0d",
+          steps[1], steps[2]), RULE_RACE_PLACEMENT);
+`ifdef SYNC_CELL_LATE
+    check(dut.u_config_crossing.u_request_sync.late_changes > 0, $sformatf(
+          "the request's synchronizer resolved %0d of %0d changes one edge late",
+          dut.u_config_crossing.u_request_sync.late_changes, dut.u_config_crossing.u_request_sync.changes),
+          RULE_RACE_PLACEMENT);
+`endif
+    finish();
+  endtask
+
+  // Scenario groups named in +scenarios=NAME,NAME, or all of them
+  string scenario_choice = "";
+
+  function automatic bit chosen(string name);
+    string list;
+    string wanted;
+    if (scenario_choice == "")
+      return 1'b1;
+    list = {",", scenario_choice, ","};
+    wanted = {",", name, ","};
+    for (int i = 0; i + wanted.len() <= list.len(); i++)
+      if (list.substr(i, i + wanted.len() - 1) == wanted)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
   // Run every scenario
   initial begin
     string folder;
@@ -1748,37 +2085,58 @@ module reset_ports_tb;
     void'($value$plusargs("run=%s", run_name));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("sweep_step_ns=%f", sweep_step));
+    void'($value$plusargs("scenarios=%s", scenario_choice));
     void'($urandom(seed));
     $display("reset ports check: run %s, seed %0d, vectors from %s, core period %0.4f ns, APB period %0.1f ns", run_name,
              seed, folder, period_ns, APB_PERIOD);
+    if (scenario_choice != "")
+      $display("reset ports check: scenarios %s alone", scenario_choice);
     if (!load_vectors(folder)) begin
       $display("RESET PORTS CHECK FAIL: vectors missing or short in %s", folder);
       $fatal(1, "no vectors in %s", folder);
     end
 
-    place = BRINGUP + 1;
-    for (int variant = 0; variant < int'(words[BRINGUP]); variant++)
-      bringup(variant, place);
-    enable_in_reset(1'b1);
-    enable_in_reset(1'b0);
+    if (chosen("bringup")) begin
+      place = BRINGUP + 1;
+      for (int variant = 0; variant < int'(words[BRINGUP]); variant++)
+        bringup(variant, place);
+    end
+    if (chosen("enable_in_reset")) begin
+      enable_in_reset(1'b1);
+      enable_in_reset(1'b0);
+    end
 
-    readout_reset("third", 1.0 / 3.0);
-    readout_reset("1p6", 1.6);
-    readout_reset("2p5", 2.5);
-    readout_reset("5", 5.0);
-    readout_reset("9", 9.0);
-    readout_reset("30", 30.0);
+    if (chosen("readout_reset")) begin
+      readout_reset("third", 1.0 / 3.0);
+      readout_reset("1p6", 1.6);
+      readout_reset("2p5", 2.5);
+      readout_reset("5", 5.0);
+      readout_reset("9", 9.0);
+      readout_reset("30", 30.0);
+    end
 
-    pass_reset("third", 1.0 / 3.0, 0);
-    pass_reset("2p5", 2.5, 1);
-    pass_reset("5", 5.0, 2);
+    if (chosen("pass_reset")) begin
+      pass_reset("third", 1.0 / 3.0, 0);
+      pass_reset("2p5", 2.5, 1);
+      pass_reset("5", 5.0, 2);
+    end
 
-    crossing_sweep();
-    figures();
-    release_at_replay();
+    if (chosen("crossing_sweep"))
+      crossing_sweep();
+    if (chosen("figures"))
+      figures();
+    if (chosen("release_at_replay"))
+      release_at_replay();
+    if (chosen("apb_pulse_after_release"))
+      apb_pulse_after_release();
+    if (chosen("release_at_call_drop"))
+      release_at_call_drop();
 
     $display("");
-    if (failures == 0) begin
+    if (checks == 0) begin
+      $display("RESET PORTS CHECK FAIL: no scenario matches %s", scenario_choice);
+      $fatal(1, "no scenario run");
+    end else if (failures == 0) begin
       $display("RESET PORTS CHECK PASS: %0d checks", checks);
       $finish;
     end else begin

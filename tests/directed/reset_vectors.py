@@ -31,6 +31,9 @@ BRINGUP_PLANS = (
 # starts as the last write completes carries the one before it.
 RELEASE_UNITS = (10, 20, 7)
 
+# UNITS held in the core before a race, and the one written during it
+RACE_UNITS = (20, 7)
+
 
 def counted(words):
     return [len(words)] + list(words)
@@ -168,6 +171,26 @@ def release_vectors(case, out):
     write_words(out / "release.hex", words, 16)
 
 
+def race_vectors(case, out):
+    report = model.pack_report(case.make_report(2, 7, L=4, M=4))
+    held, written = RACE_UNITS
+
+    # Rows at the held value, at the written one and after an APB reset
+    blocks = {"held": fresh_block(held), "written": fresh_block(written), "reset": fresh_block(written)}
+    blocks["reset"].apb_reset()
+    rows = {}
+    for name, block in blocks.items():
+        result = block.report(report)
+        if result.dropped:
+            sys.exit(f"reset_vectors: race report dropped with the {name} configuration")
+        rows[name] = result.row
+    if len({tuple(row) for row in rows.values()}) != len(rows):
+        sys.exit("reset_vectors: the race rows do not tell the three configurations apart")
+    words = counted(RACE_UNITS) + counted(report) + counted(rows["written"]) + counted(rows["held"]) \
+        + counted(rows["reset"])
+    write_words(out / "race.hex", words, 16)
+
+
 def main(argv=None):
     parser = argparse.ArgumentParser(description="Write the reports and expected outputs of the reset port checks.")
     parser.add_argument("--out", type=Path, required=True)
@@ -180,6 +203,7 @@ def main(argv=None):
     bringup_vectors(case, arguments.out)
     enable_vectors(case, arguments.out)
     release_vectors(case, arguments.out)
+    race_vectors(case, arguments.out)
 
 
 if __name__ == "__main__":
