@@ -24,9 +24,11 @@ crossing's handshakes of release 1.3 were reviewed the same way (C1 and C2),
 with a sweep of release times against a synchronizer that resolves one edge
 late and random resets of both domains, 2,000 rounds a seed with and without
 metastable synchronizers. That review found the reset hold sound at every
-phase of a pass and a readout, held data stable and no deadlock in about
-12,000 rounds. Those directed benches stayed in
-scratch folders and are not part of the repository. Each row gives the failing case as found, its
+phase of a pass and a readout (worked by hand and through the directed
+testbench), held data stable and no deadlock in about
+12,000 rounds. The reviewers' own directed benches stayed in scratch
+folders and are not part of the repository; the two cases of C1 and C2 are
+scenarios of ``make reset-ports-check``. Each row gives the failing case as found, its
 severity, the fix that the specification now carries, and the test or run
 that covers it. Bench runs are named by their case (``+case=NAME``). Where
 the covering test or run has not passed yet, the last column says so; the

@@ -3,9 +3,9 @@ Integration of csir_top
 
 ``csir_top`` is a hard block of 1,566 by 156.6 um in ASAP7 that holds eight
 copies of the partition ``csir_part`` in one row. You place it as one macro,
-feed its supply at its M9 straps and wire its signal pins, which all lie on
-the die edge. Nothing of the SoC may route over it, since its abstract blocks
-every layer from M1 to M9 over the whole die. It comes in two revisions, base
+feed its supply at its M7 straps and wire its signal pins, which all lie on
+the die edge. The block takes the layers M1 to M7 and nothing above, supply
+included, so your signals and supply can cross it on M8 and M9. It comes in two revisions, base
 and ECO, with the same outline, pins and constraints. What the ports do is
 given in the interface specification, and this guide gives what you need to
 place the block, connect it and time it.
@@ -75,16 +75,16 @@ you place the block on a 0.048 um grid.
      - 26.8 to 129.8
    * - ``VDD``, ``VSS``
      - over the die
-     - M9
-     - 155 straps each
-     - 3.5 to 1,562.1
+     - M7
+     - 275 straps each
+     - 3.6 to 1,562.1
 
 Positions are the pins' centres, measured from the south-west corner (y on
 the west and east edges, x on the north and south edges). The west end holds
 the report slice and decoder, the APB registers and the request and precoder
 slices, and the east end holds the reducer and the metric slice, which is why
-the streams enter and leave at the ends of the strip. Above M9 the abstract
-leaves V9 and the pad layer free.
+the streams enter and leave at the ends of the strip. The abstract blocks M1
+to M7 over the whole die and leaves V7 and every layer above it free.
 
 Clocks and resets
 -----------------
@@ -102,39 +102,49 @@ them goes through synchronizers inside the block.
      - Functional mode
      - Shift mode
      - Uncertainty, setup and hold
-     - Insertion delay at SS, TT, FF
+     - Insertion delay at SS, TT, FF, late (early)
    * - ``core_clk``
      - 813.8 ps (1228.8 MHz)
      - 10 ns
      - 27 ps and 8 ps (300 ps and 8 ps in shift)
-     - 770.9, 609.9, 524.8 ps (mean over the top's registers, make signoff at 5b703a7)
+     - 734.2, 587.9, 513.5 ps (653.5, 528.5, 459.5 ps)
    * - ``apb_clk``
      - 10 ns (100 MHz)
      - 10 ns
      - 300 ps and 8 ps
-     - 73.5, 53.9, 43.9 ps
+     - 57.5, 45.5, 38.7 ps (52.4, 41.1, 34.9 ps)
 
-The insertion delays are the late clock tree paths of the top's Liberty
-views for a 40 ps edge at the pin (``max_clock_tree_path``, interpolated in
-its table), as ``make signoff`` at commit dfc6cfb wrote them for release
-1.1. The early paths are 647.8, 527.7 and 461.6 ps for ``core_clk``. The
-ECO revision's views give the same figures within 0.1 ps. They follow the
-top's layout, so take them from the views that you are handed. Clock the SoC registers that talk to the
-block in step with this delay, or time the interface with the views, which
-carry it.
+The insertion delays are the late and early clock tree paths
+(``max_clock_tree_path`` and ``min_clock_tree_path``) of the top's Liberty
+views that are handed over with this release, for a 40 ps edge at the pin,
+interpolated in their tables by ``scripts/clock_insertion.py``. The views
+are those of ``make signoff`` at commit 0e5124c, and the ECO revision's
+give the same figures within 0.2 ps. They follow the top's layout, so take
+them from the views that you are handed. Clock the SoC registers that talk
+to the block in step with this delay, or time the interface with the views,
+which carry it.
 
 Both resets are active low. Each is asserted asynchronously and released
-through a two-stage synchronizer in its own clock domain, so you can release
-it at any time. ``core_rst_n`` has two synchronizers, one at each end of the
-strip, and the west one passes the reset to the partitions through the
-broadcast spine. ``apb_rst_n`` has one at the west end. Every register behind
-the synchronizers clears synchronously, and the core reset reaches the last
-partition through the spine's register stages, so keep both clocks running
-while a reset is low. No minimum reset length has been specified. Which ports
-go low during reset, and how the configuration is replayed afterwards, is
-given in the interface specification, section Resets. ``test_mode`` bypasses
-all three synchronizers, so that a tester drives the resets straight during
-scan.
+through a two-stage synchronizer, so you can release it at any time.
+``core_rst_n`` has two synchronizers, one at each end of the strip, and the
+west one passes the reset to the partitions through the broadcast spine.
+``apb_rst_n`` has one in each clock domain at the west end, since it also
+resets the core side of the handshakes between the domains. Every register
+behind the synchronizers clears synchronously, so keep both clocks running
+while a reset is low, and assert both resets at power-up.
+
+No minimum reset length has been specified, and a core reset pulse shorter
+than a clock period has the same effect as a long one. Each end holds the
+core reset for 16 cycles after its synchronizer releases, and partition k
+takes it through the spine k + 2 cycles after the west end, so every
+register behind the core reset is in reset at once before any of them
+leaves it. The last partition leaves reset at the 28th or 29th rising edge
+of ``core_clk`` after ``core_rst_n`` rises, and the ports then wait for the
+configuration replay from the APB side. Which ports go low during reset, from which clock edge,
+and how the configuration is replayed afterwards, is given in the interface
+specification, section Resets. ``test_mode`` bypasses all four
+synchronizers and the three holds, so that a tester drives the resets straight
+during scan.
 
 Port budgets
 ------------
@@ -222,21 +232,23 @@ Supply
 ------
 
 The block has one supply net and one ground, ``VDD`` and ``VSS``, at 0.7 V
-typical. Its supply pins are vertical M9 straps over the full core height
-(from y 2.151 um to about 154.5 um), 0.8 um wide, in VDD and VSS pairs
-1.0 um apart. The pairs repeat every 10.104 um, which is the partition pitch
-of 181.872 um divided by 18, so that a pair stands on either side of every
-partition's middle. There are 155 straps of each net.
+typical. Its supply pins are vertical M7 straps over the full core height
+(from y 2.151 um to 154.449 um), 0.544 um wide, in VDD and VSS pairs
+0.544 um apart. The pairs repeat every 5.6835 um, which is the partition
+pitch of 181.872 um divided by 32, so that a pair stands on either side of
+every partition's middle. There are 275 straps of each net. M7 is the
+highest layer that the block uses, so your grid reaches the straps from M8
+through V7.
 
 The static drop limit of 3% of the supply is shared between the levels,
 with 1.5% inside the partition and 1.5% at the top. The top's drop check in
-sign-off fed each net over all 155 of its M9 pin shapes as ideal sources, so
+sign-off fed each net over all 275 of its M7 pin shapes as ideal sources, so
 its figures assume that every strap sits at the supply along its whole
-length. Your grid must therefore contact every strap of both nets, from V9
-and the pad layer above, and bring the supply to them with no more drop than
-your own budget allows, since none of the block's 3% is left for it. Feeding
-the straps at a few points instead would raise the drop inside the block
-above the measured figures, by an amount that has not been measured.
+length. Your grid must therefore contact every strap of both nets and bring
+the supply to them with no more drop than your own budget allows, since none
+of the block's 3% is left for it. Feeding the straps at a few points instead
+would raise the drop inside the block above the measured figures, by an
+amount that has not been measured.
 
 The block draws about 494.5 mW at TT (about 0.71 A at 0.7 V). The eight
 partitions, at 59.7 mW each, take about 477 mW of it.
@@ -477,4 +489,4 @@ The following are open or have not been measured:
 
 - The sign-off DRC of each run draws a sample of windows (44 of 216 in the
   partition, 503 of 2512 at the top); no draw has covered every window.
-- The drop with the supply fed any other way than over every M9 strap.
+- The drop with the supply fed any other way than over every M7 strap.

@@ -242,7 +242,7 @@ Layer beat:
      - beam row of the strongest coefficient, which always sits at basis 0
    * - 38:35
      - ``k1``
-     - reference amplitude index of the polarization without the strongest coefficient
+     - reference amplitude of the polarization without the strongest coefficient, as 15 − k(1) of TS 38.214, clause 5.2.2.2.5, so 0 is amplitude 1
    * - 44:39
      - ``n1``
      - frequency basis index of basis 1, 0 to 39
@@ -261,8 +261,11 @@ to 2L-1 are polarization 1.
 
 Coefficient beats carry the nonzero coefficients of the layer in ascending
 bitmap position, the strongest one left out, nine to a beat. Coefficient j
-of a beat sits at bits 7j+6:7j, with the differential amplitude index ``k2``
-in bits 2:0 and the 16-PSK phase ``c`` in bits 6:3. Unused positions of the
+of a beat sits at bits 7j+6:7j, with the differential amplitude ``k2`` in
+bits 2:0 and the 16-PSK phase ``c`` in bits 6:3. ``k2`` is 7 − k(2) of TS
+38.214, clause 5.2.2.2.5, so 0 is amplitude 1 as in ``k1``. Both amplitude
+fields are thus the complements of the indices that the UE reports, and you
+must convert them before a report is sent. Unused positions of the
 last beat are zero. A layer with P ones in its bitmap has ceil((P-1)/9)
 coefficient beats.
 
@@ -316,8 +319,11 @@ For each accepted report the block sends one metric beat for every pair of a
 new layer and a scored resident, then one row-end beat with ``metric_tlast``
 high. Scored residents are the slots that were resident when the report's
 pass started, other than the report's own slots and other than slots owned by
-the report's user. Beats come in ascending resident slot, and for each
-resident layer 0 before layer 1. Rows leave in the order of acceptance.
+the report's user. When a report that is kept completes its copy, it releases
+every slot of its user that it does not write. A released slot is no longer
+resident, so rows from the next report on do not score it. Beats come in
+ascending resident slot, and for each resident layer 0 before layer 1. Rows
+leave in the order of acceptance.
 
 .. list-table::
    :header-rows: 1
@@ -373,6 +379,12 @@ the copy of the same slot never overlap:
   finished its copy waits for that copy (or for the report to be dropped) and
   returns the new precoder (or the old one).
 
+A report counts as writing every slot number that its header names
+(``slot0``, and ``slot1`` at rank 2), 24 or more included, until it is
+dropped. A readout of a slot that the report releases (see Metric stream)
+and that is accepted after its header waits until the report has passed its
+checks, then returns zeros, or the old precoder if the report is dropped.
+
 Here a readout counts as accepted after a header if the pins accepted the
 request in a later cycle than the header, even one cycle later. A request
 accepted in the same cycle as the header counts as accepted before it.
@@ -382,10 +394,10 @@ at the pins. ``request_tready`` is high whenever the core is out of reset,
 its configuration has been replayed, and no readout is waiting or in flight.
 It rises two cycles after the previous readout's last beat has moved at the
 pins, however long ``precoder_tready`` held that beat, and falls in the cycle
-after a request is accepted. With no other readout in flight and no copy of
-the slot pending or in progress, the first beat leaves at most 14 cycles after the
-request was accepted. Each of the two stream slices of the readout takes one
-of those cycles.
+after a request is accepted. With no other readout in flight, no copy of
+the slot pending or in progress and no release of it pending, the first beat
+leaves at most 14 cycles after the request was accepted. Each of the two
+stream slices of the readout takes one of those cycles.
 
 APB registers
 -------------
@@ -393,6 +405,14 @@ APB registers
 Writes complete at once (``apb_pready`` is high outside reset) and take
 effect in the core at the next report header that is accepted. Reads return
 the APB side's values.
+
+Values cross between the domains through synchronizers, so they arrive a
+few APB cycles late. A write is in the core's shadow registers within 4
+``apb_clk`` cycles of the edge at which it completes, and a read of
+``STATUS`` returns ``CONFIG_SYNCED`` at 1 within 10. ``STATUS.CORE_READY``
+follows the core within 3 cycles and ``ERRORS`` within 8. Each bound is one
+cycle per synchronizer above what the reset and crossing testbench measured
+(3, 8, 2 and 6 cycles), since a synchronizer's first stage can miss an edge.
 
 .. list-table::
    :header-rows: 1
@@ -421,7 +441,7 @@ the APB side's values.
      - ``STATUS``
      - RO
      - 0
-     - bit 0 ``CORE_READY``: the core is out of reset and has its configuration; bit 1 ``CONFIG_SYNCED``: every APB write has reached the core's shadow registers
+     - bit 0 ``CORE_READY``: the core is out of reset and has its configuration; bit 1 ``CONFIG_SYNCED``: every APB write has reached the core's shadow registers, defined only while ``CORE_READY`` reads 1 (during a core reset and its replay it can read 1 although the shadow registers are cleared)
    * - 0x10
      - ``ERRORS``
      - RO
@@ -436,20 +456,42 @@ Resets
 ------
 
 Both resets are asserted asynchronously and released through a synchronizer
-in their own domain. ``test_mode`` bypasses both synchronizers.
+in their own domain. ``test_mode`` bypasses the synchronizers. At power-up,
+assert both resets while both clocks run, since the handshakes between the
+two domains take their starting state from the APB reset.
 
 A core reset alone clears every slot (none is resident), drops any report,
 readout or metric row in progress, and sets ``report_tready``,
-``request_tready``, ``metric_tvalid`` and ``precoder_tvalid`` low. These four
-come from flops of the stream slices, which clear at the first rising edge of
-``core_clk`` after ``core_rst_n`` falls, since both core reset synchronizers
-assert at once. The metric slice takes the reset synchronized at the east
-end, the other three the one at the west end. The APB side keeps running
-and keeps its register values. Once the core leaves reset it asks the APB
-side to replay every register, and its ports stay not ready until the replay
-has arrived. ``STATUS.CORE_READY`` reads 0 until then and ``ERRORS``
-restarts from zero. ``report_tready`` and ``request_tready`` rise one cycle
-after their unit admits a packet.
+``request_tready``, ``metric_tvalid`` and ``precoder_tvalid`` low. It does so
+for a pulse of any length, even one that holds no rising edge of
+``core_clk``. Each end of the strip holds the reset for 16 cycles after its
+synchronizer releases, and partition k takes it from the west end through
+the spine k + 2 cycles later, so every register behind the core reset is in
+reset at once before any of them leaves it. The west and east ends leave
+reset 18 cycles after their synchronizers first sample ``core_rst_n`` high,
+and the last partition 9 cycles after them.
+
+The four flags come from flops of the stream slices, which take the reset
+synchronously. The metric slice takes the reset synchronized at the east
+end, the other three the one at the west end. The reset reaches the west
+synchronizer within one core period of the pin and the east one within two,
+and from either synchronizer to the slices within one more period, as the
+layout is timed. ``report_tready``, ``request_tready`` and
+``precoder_tvalid`` are therefore low from the third rising edge of
+``core_clk`` after ``core_rst_n`` falls, and ``metric_tvalid`` from the
+fourth. Until then the flags may still be high. A beat that moves at or after
+the first rising edge of ``core_clk`` after ``core_rst_n`` falls is lost with
+the reset, so the source must offer its report or request again once the port
+is ready.
+
+The APB side keeps running and keeps its register values. Once the core
+leaves reset it asks the APB side to replay every register, and its ports
+stay not ready until that replay has arrived. The replay is sampled only
+after the APB side has seen the request, so it carries every write completed
+before the core left reset, including writes made during the reset.
+``STATUS.CORE_READY`` reads 0 until then and ``ERRORS`` restarts from zero.
+``report_tready`` and ``request_tready`` rise one cycle after their unit
+admits a packet.
 
 An APB reset alone returns the registers to their reset values, holds
 ``apb_pready`` low while it lasts, and then replays every register to the

@@ -558,19 +558,42 @@ Resets, crossings and scan
 
 All registers use a synchronous reset, because no ASAP7 scan flop has an
 asynchronous one. The reset synchronizers at the top are the only
-asynchronous-reset flops, and ``test_mode`` bypasses them. There are three:
-one for ``apb_rst_n``, and two for ``core_rst_n``, one at each end of the
-strip. The west one resets the decoder, scheduler, readout controller and
-the report, request and precoder slices, and travels with the spine, one
-register stage per partition, to the partitions. The east one resets the
-reducer and the metric slice, so that ``metric_tvalid`` falls with the pin
-and not eight stages later, without a gate across the strip.
+asynchronous-reset flops, and ``test_mode`` bypasses them. There are four:
+two for ``apb_rst_n``, one in each clock domain, and two for ``core_rst_n``,
+one at each end of the strip. The west core one resets the decoder,
+scheduler, readout controller and the report, request and precoder slices,
+and travels with the spine, one register stage per partition, to the
+partitions. The east one resets the reducer and the metric slice, so that
+``metric_tvalid`` falls with the pin and not eight stages later, without a
+gate across the strip.
+
+Partition k takes the core reset k + 2 cycles after the west end, so a pulse
+that the synchronizers hold for only two edges would let both ends restart
+while the far partitions still work on the dropped pass. Each end therefore
+holds its synchronized reset for 16 more cycles (``reset_hold``). With 2
+edges of synchronizer and 16 of hold, the ends are in reset at edges 1 to
+18 after a pulse and partition 7 at edges 10 to 27, so every register behind
+the core reset is in reset at once for edges 10 to 18, after anything in
+flight towards the ends has reached a unit in reset.
 
 The APB side owns the configuration. After each reset of either domain the
 APB side replays every register to core-side shadow registers through a
 request and acknowledge handshake, and the core takes a report's
 configuration from the shadow registers when it accepts the header. Core
-status returns to the APB side through synchronizers.
+status and the error count return to the APB side through synchronizers,
+the count by a second handshake. Both handshakes toggle a request and an
+acknowledge, which take only the APB reset (in each domain, through its own
+synchronizer), so that a core reset never breaks a transfer in flight, and
+their held data change only when a request is raised. The core side of the
+APB reset is held 48 core cycles after its synchronizer releases (about four
+APB periods), so that the APB side has cleared its request and that has
+crossed before the core acknowledges again. After a core reset the core
+calls for a replay once it has seen the APB side's view of its previous call
+dropped for three cycles, and opens its ports only on a replay whose sample
+was taken after the APB side saw the new call. A replay that answers an
+older call leaves the APB side no later than that view drops, and both cross
+within one core period and one metastable edge, so it reaches the core
+before the new call is raised.
 
 Every flop except those of the synchronizers is a scan flop. The partition's
 chains hold at most 450 flops when first stitched, and the top's at most
@@ -610,8 +633,8 @@ reset synchronizer fill the west end, with the request and precoder slices
 in its south corner beside their pins. The reducer, the metric slice and the
 east reset synchronizer fill the east end, and the readout controller sits in
 the south band under ``u_part0``.
-Signals route up to M7; M7 straps join the partitions' M6 supply pins, and an M8/M9
-mesh ends in M9 straps that are the top's supply pins. The layout of the top
+Signals and the supply grid stay within M7, the top's layer budget. The M7
+straps join the partitions' M6 supply pins and are the top's supply pins. The layout of the top
 (doc/top_layout.rst) derives each size.
 
 ``core_clk`` enters at the west edge. At the top it runs along a trunk of
@@ -638,7 +661,7 @@ the long wires at the top. At the top, the cones of inputs that the first hold
 repair leaves short, with their padding, are SLVT as well, since SLVT delay
 grows the least from FF to SS (top layout document). The figures below come
 from ``make vt-share`` and from the final DEFs of ``make signoff`` at commit
-5b703a7, counted by instance name.
+0e5124c, counted by instance name.
 
 .. list-table::
    :header-rows: 1
@@ -652,9 +675,9 @@ from ``make vt-share`` and from the final DEFs of ``make signoff`` at commit
      - 374 of 374
      - correlator 1,338 of 13,619, expander 574 of 5,326, repair buffers 347 of 3,069
    * - ``csir_top``
-     - 21.6% of 45,484 cells
-     - 2,282 of 2,282
-     - repeaters and repair buffers 4,094 of 15,243, reducer 838 of 11,493, stream slices 260 of 1,341
+     - 17.0% of 44,046 cells
+     - 2,181 of 2,181
+     - repeaters and repair buffers 3,042 of 14,187, reducer 495 of 11,400, readout stages 434 of 1,009
 
 Partition budgets
 -----------------
@@ -786,39 +809,38 @@ own sake.
      - SRAMs
    * - ``csir_part``, each of eight
      - 24,000
-     - 30,244
-     - 34,088
-     - 622
+     - 29,219
+     - 32,901
+     - 679
      - 6
    * - ``csir_top``, its own cells
      - 16,000
-     - 25,456
-     - 42,604
+     - 26,932
+     - 43,611
      - 435
      - 0
    * - Whole block
      - 208,000
-     - 267,408
-     - 315,308
-     - 5,411
+     - 260,684
+     - 306,819
+     - 5,867
      - 48
 
 The counts are those of the sign-off runs of ``make signoff`` at commit
-dfc6cfb (release 1.1), with the spare cells counted apart (section Spare
-cells). Release 1.0 placed 33,989 and 42,611 cells.
+0e5124c, with the spare cells counted apart (section Spare cells).
 
-The partition synthesizes 26% over its estimate. Its five lanes take the
+The partition synthesizes 22% over its estimate. Its five lanes take the
 plan's 2,200 cells each, but the rest of the back half (bank arbitration,
 working copy, power unit, readout port, broadcast of the new layer, copier and
 pass control) takes about 8,700 cells against the plan's 5,000 (run record
-01). Layout adds about 3,750 cells a partition, mostly hold buffers on scan
+01). Layout adds about 3,700 cells a partition, mostly hold buffers on scan
 inputs and repair buffers.
 
-The top synthesizes 59% over its estimate, mostly the reducer's pair sums
+The top synthesizes 68% over its estimate, mostly the reducer's pair sums
 and its two stored rows of 48 metrics with their read multiplexers, the
 decoder's scatter of up to 32 coefficients a layer, the readout buffer of
 eight 128-bit beats and the metric's two multipliers (run record 01).
-Layout adds about 17,200 cells at the top (17,953 in run csir_top-07, whose
+Layout adds about 16,700 cells at the top (17,953 in run csir_top-07, whose
 counts follow): repeaters on the spine, the
 reduction chain and the readout spine, which run 1.5 mm along the strip
 (about 12,000), hold buffers (about 2,400), the clock trunk, its trees and

@@ -147,19 +147,20 @@ nearest register whose clock runs free and joins the chains, which then hold
 Power grid
 ----------
 
-The top is an inner block, fed by the chip's grid at its M9 straps, which are
-its supply pins. The static drop at the top is allowed 1.5% of the supply
-(10.5 mV at 0.7 V), on top of the partition's own 1.5%.
+The top is an inner block, fed by the chip's grid at its M7 straps, which are
+its supply pins. The specification's layer budget gives the top M1 to M7, so
+the grid ends on M7 and M8 and above are left to the chip, supply included.
+The static drop at the top is allowed 1.5% of the supply (10.5 mV at 0.7 V),
+on top of the partition's own 1.5%.
 
 Each partition draws about 60 mW through its M6 pins, 21 pairs of them
 5.4 um apart. The sign-off drop check feeds a partition at one node in its
-middle and puts its whole current onto each M6 pin there, so the upper
-straps are laid from the partitions' row: a VDD and a VSS strap stand on
-either side of every partition's middle on M7 and on M9, and an M8 pair runs
-along every pair of partition pins. The M7 and M9 pitches divide the
-partition pitch (181.872 um) exactly, 32 and 18 times, so the pattern falls
-the same way on every copy. A pin's current then rises from M6 to M9 within
-half a micron.
+middle and puts its whole current onto each M6 pin there, so the M7 straps
+are laid from the partitions' row: a VDD and a VSS strap stand on either
+side of every partition's middle. The M7 pitch divides the partition pitch
+(181.872 um) exactly, 32 times, so the pattern falls the same way on every
+copy. A pin's current then rises from M6 to a supply pin within half a
+micron.
 
 .. list-table::
    :header-rows: 1
@@ -183,25 +184,15 @@ half a micron.
    * - M7
      - 0.544, 0.544 apart
      - 5.6835
-     - everywhere, a pair on either side of each partition's middle
-   * - M8
-     - 0.5, 1.0 apart
-     - 5.4
-     - everywhere, a pair along each pair of partition pins
-   * - M9
-     - 0.8, 1.0 apart
-     - 10.104
      - everywhere, a pair on either side of each partition's middle; supply pins
 
-The vias between M6 and M7 use a cut pitch of 0.078 um and those between M8
-and M9 one of 0.114 um, because the stock via arrays break the rule deck's
-via spacing there. Long M8 and M9 straps must stand 1 um apart (M8.S.8,
-M9.S.8). The platform gives M8 and M9 no resistance, so the flow sets them
-to 8.4 and 8.9 mohm a square for its own analysis.
+The vias between M6 and M7 use a cut pitch of 0.078 um, because the stock
+via arrays break the rule deck's via spacing there.
 
-Sign-off's drop check reads 0.87% on VDD and 0.81% on VSS, at the partitions'
-middles, down from 3.51% and 3.50% with the earlier grid of M7 at 10.8 um and
-M8 and M9 at 20 um. Run record csir_top-06 splits both by layer.
+Sign-off's drop check reads 0.61% on VDD and 0.53% on VSS, at the
+partitions' middles (``make signoff`` at commit 0e5124c), against 0.95% on
+VDD with the M8 and M9 mesh of release 1.2, whose M9 pins lay two layers
+further from the partitions' pins (run record 15).
 
 Clock tree
 ----------
@@ -288,8 +279,8 @@ a port path about 10 ps of setup and 10 ps of hold at the same time. The
 insertion target is the least that the trunk allows, the arrival at the east
 end plus one tree: at most 760 ps mean at SS on extracted wires in the
 flow's final report, against 786 ps in release 1.1. The clock report
-(``make clock-report``), which applies the late derate, read 770.9 ps for
-the layout of ``make signoff`` at commit 5b703a7. The skew targets come from the budgets and the
+(``make clock-report``), which applies the late derate, read 766.1 ps for
+the layout of ``make signoff`` at commit 0e5124c. The skew targets come from the budgets and the
 sign-off. Registers on port paths must stay within 30 ps of the mean at
 every corner, and each partition's registers within 30 ps of the top's
 mean, the skew that the partition budgets carry. The figures above meet
@@ -341,8 +332,8 @@ and 8.1 ps of hold at FF, and its flow final report read +12.9 ps setup and
 Routing and final files
 -----------------------
 
-Signals route on M2 to M7 and clocks on M4 to M7, so that nothing above M7
-crosses the partitions; M8 and M9 hold only the supply mesh. The tree stage
+Signals route on M2 to M7 and clocks on M4 to M7, so that nothing of the
+block, supply included, lies above M7. The tree stage
 repairs setup and hold at both corners on global routes. The route stage
 stops if the global route overflows, routes in detail twice (the second pass
 clears what the first gives up on in the corner between the west end and

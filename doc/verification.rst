@@ -323,6 +323,14 @@ at the ports, so it is the only one that the sign-off command's bench can
 catch. The others are caught in ``make bench`` by the bound checks, or not at
 all.
 
+In ``make signoff`` at commit 0e5124c the top's mutant check caught 28 of 30
+and 17 of 20. One survivor lies in the configuration crossing: the condition
+that opens the ports only on a replay that answers the core's call, stuck at
+1. No case of the sign-off bench resets the core while a replay is under
+way, and all twelve of its runs are taken. ``make reset-ports-check``
+catches it in scenario ``release_at_replay`` (15 of 41 steps fail with the
+mutant), but the sign-off's mutant check does not run that testbench.
+
 .. list-table::
    :header-rows: 1
 
