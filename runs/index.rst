@@ -7,7 +7,7 @@ record of each run is the file named in the first column. The pictures
 ``csir_part-layout.png`` (``make part-pictures``, 900 pixels wide),
 ``csir_top-layout.png`` and ``csir_top-west-layout.png`` (``make
 top-pictures``, 1,200 pixels wide) are drawn by ``flow/image.tcl`` from the
-final DEFs of ``make signoff`` at commit 5b703a7 (release 1.2). Figures of
+final DEFs of ``make signoff`` at commit 0e5124c (release 1.3). Figures of
 placement runs come from the layout tool's own timing with estimated
 parasitics; only rows marked "sign-off" come from the sign-off command.
 
@@ -601,6 +601,106 @@ parasitics; only rows marked "sign-off" come from the sign-off command.
      - +2.4 (sign-off)
      - 0
      - +6.6 (sign-off)
+     - 0
+     - 0 (sampled windows)
+     - SIGNOFF PASS (29 checks)
+   * - `15 <15-reset-and-supply.rst>`_
+     - dcc192d
+     - csir_top, base
+     - final (flow)
+     - +10.2 (flow)
+     - 0
+     - +6.5 (flow)
+     - 0
+     - not run
+     - 245,236 (die), supply pins on M7
+   * - `15 <15-reset-and-supply.rst>`_
+     - dcc192d
+     - csir_top, ECO
+     - whole sign-off run in make signoff
+     - +9.9 (sign-off)
+     - 0
+     - +6.5 (sign-off)
+     - 0
+     - 0 (sampled windows)
+     - SIGNOFF FAIL: rtl, mutants (ECO description without reset_hold.sv)
+   * - `15 <15-reset-and-supply.rst>`_
+     - 08bb4b1
+     - csir_part, base
+     - whole sign-off run
+     - +19.9 (sign-off)
+     - 0
+     - +9.0 (sign-off)
+     - 0
+     - 0 (sampled windows)
+     - SIGNOFF PASS (28 checks)
+   * - `15 <15-reset-and-supply.rst>`_
+     - 08bb4b1
+     - csir_top, base
+     - whole sign-off run
+     - +9.9 (sign-off)
+     - 0
+     - +6.5 (sign-off)
+     - 0
+     - 0 (sampled windows)
+     - SIGNOFF PASS (29 checks)
+   * - `15 <15-reset-and-supply.rst>`_
+     - 08bb4b1
+     - csir_part, ECO
+     - whole sign-off run
+     - +17.2 (sign-off)
+     - 0
+     - +8.7 (sign-off)
+     - 0
+     - 0 (sampled windows)
+     - SIGNOFF PASS (29 checks); 0 cells added, removed, moved
+   * - `15 <15-reset-and-supply.rst>`_
+     - 08bb4b1
+     - csir_top, ECO
+     - whole sign-off run
+     - not reached
+     - not reached
+     - not reached
+     - 0
+     - not reached
+     - stopped during the run, superseded by the race fixes
+   * - `make signoff 0e5124c <make-signoff-0e5124c.rst>`_
+     - 0e5124c
+     - csir_part, base
+     - whole sign-off run
+     - +19.9 (sign-off)
+     - 0
+     - +9.0 (sign-off)
+     - 0
+     - 0 (sampled windows)
+     - SIGNOFF PASS (28 checks)
+   * - `make signoff 0e5124c <make-signoff-0e5124c.rst>`_
+     - 0e5124c
+     - csir_top, base
+     - whole sign-off run
+     - +10.5 (sign-off)
+     - 0
+     - +8.0 (sign-off)
+     - 0
+     - 0 (sampled windows)
+     - SIGNOFF PASS (29 checks)
+   * - `make signoff 0e5124c <make-signoff-0e5124c.rst>`_
+     - 0e5124c
+     - csir_part, ECO
+     - whole sign-off run
+     - +17.2 (sign-off)
+     - 0
+     - +8.7 (sign-off)
+     - 0
+     - 0 (sampled windows)
+     - SIGNOFF PASS (29 checks); 0 cells added, removed, moved
+   * - `make signoff 0e5124c <make-signoff-0e5124c.rst>`_
+     - 0e5124c
+     - csir_top, ECO
+     - whole sign-off run
+     - +10.5 (sign-off)
+     - 0
+     - +8.0 (sign-off)
      - 0
      - 0 (sampled windows)
      - SIGNOFF PASS (29 checks)
