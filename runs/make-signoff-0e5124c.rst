@@ -104,4 +104,13 @@ The top's mutant check left one mutant of the new crossing alive
 (``core_ready`` set on any replay after a core reset), which ``make
 reset-ports-check`` catches (verification notes, Coverage and mutants).
 
-HANDOFF_NOTE
+The hand-off holds 44 files with no warning (``runs/handoff-manifest.txt``).
+A second clean clone of 0e5124c rebuilt the levels and gave 35 of the 44
+files with the same checksums, among them the base top's GDS, netlist and
+SPEF and every partition file. Its top views and ECO top GDS were not
+rebuilt: the ECO top's GDS merge there was killed while the release runs
+shared the machine, and was not run again. A first attempt in that clone
+built the top in the same make call as the partition, so the top's
+synthesis found no partition view when make read its rules and took the
+partition as a bare box, which gave another netlist. ``make signoff`` builds
+the levels in separate calls and is not affected.
