@@ -26,10 +26,15 @@ clone and run ``make signoff``, then ``make release`` and ``make handoff``.
      - ``runs/make-signoff-dfc6cfb.rst`` (earlier, incomplete: ``runs/make-signoff-4e48f45.rst``)
      - SIGNOFF PASS at both levels in both revisions, in ``make signoff`` and in the four release runs (``runs/release-runs-dfc6cfb.txt``)
    * - 1.2
-     - not yet
-     - not yet
-     - not yet
-     - not signed off; the README's status gives what stands
+     - 5b703a7
+     - 2f86655 (release runs: 33c5420)
+     - ``runs/make-signoff-5b703a7.rst``
+     - SIGNOFF PASS at both levels in both revisions, in ``make signoff`` and in the four release runs (``runs/release-runs-5b703a7.txt``)
+   * - 1.3
+     - 0e5124c
+     - the commit that adds the record
+     - ``runs/make-signoff-0e5124c.rst`` (earlier attempts at dcc192d and 08bb4b1: run record 15)
+     - SIGNOFF PASS at both levels in both revisions, in ``make signoff`` and in the four release runs (``runs/release-runs-0e5124c.txt``)
 
 Release 1.0
 -----------
@@ -157,3 +162,59 @@ checkout (``runs/release-runs-5b703a7.txt``). Changes against 1.1:
    * - Rounding ECO: spares taken
      - 199 gates, 8 flops
      - 204 gates, 10 flops
+
+Release 1.3
+-----------
+
+Release 1.3 mends the top of release 1.2 at the same clock (813.8 ps) and
+limits, which now hold the supply grid to the layer budget as well. The
+partition, its RTL and its layout are those of 1.2. It is signed off in one
+``make signoff`` at design commit 0e5124c (run record
+``runs/make-signoff-0e5124c.rst``) and in the four release runs on the same
+checkout (``runs/release-runs-0e5124c.txt``). Changes against 1.2 (run
+record ``runs/15-reset-and-supply.rst``):
+
+- Each end of the strip holds the synchronized core reset for 16 cycles
+  (``reset_hold``), so every register behind the core reset is in reset at
+  once for a pulse of any length.
+- The replay and error-count handshakes take only the APB reset, through a
+  new synchronizer in the core domain, and their held data change only when
+  a request is raised. After a core reset the core opens its ports only on
+  a replay sampled after it called for one. It calls only after seeing the
+  APB side's view of its previous call dropped for three cycles, and the
+  core side of an APB reset is held 48 core cycles.
+- The top's supply grid ends on M7: its M7 straps (275 a net) are the supply
+  pins, and M8 and M9 hold nothing of the block.
+- A directed testbench of resets and crossings at the ports (``make
+  reset-ports-check``), in ``make signoff`` and CI.
+
+.. list-table:: Against release 1.2 (sign-off figures of make signoff at 5b703a7 and at 0e5124c)
+   :header-rows: 1
+
+   * - Figure
+     - 1.2
+     - 1.3
+   * - Top setup at SS, hold
+     - +2.4 ps, +6.6 ps
+     - +10.5 ps, +8.0 ps
+   * - Static drop at the top
+     - 0.95%
+     - 0.61%
+   * - Flat timing, setup at SS and hold at FF
+     - +6.3 ps, +6.7 ps
+     - +13.0 ps, +8.0 ps
+   * - Power at TT, top
+     - 524.69 mW
+     - 523.87 mW
+   * - Synthesized cells at the top
+     - 27,185
+     - 26,932
+   * - SLVT share at the top
+     - 21.6%
+     - 17.0%
+   * - Top's mutants caught
+     - 29 of 30, 17 of 20
+     - 28 of 30, 17 of 20
+   * - First ``report_tready`` after a core reset
+     - 5 to 12 core cycles, before any replay
+     - 60 or 61 core cycles, after the replay
