@@ -407,12 +407,25 @@ effect in the core at the next report header that is accepted. Reads return
 the APB side's values.
 
 Values cross between the domains through synchronizers, so they arrive a
-few APB cycles late. A write is in the core's shadow registers within 4
-``apb_clk`` cycles of the edge at which it completes, and a read of
-``STATUS`` returns ``CONFIG_SYNCED`` at 1 within 10. ``STATUS.CORE_READY``
-follows the core within 3 cycles and ``ERRORS`` within 8. Each bound is one
-cycle per synchronizer above what the reset and crossing testbench measured
-(3, 8, 2 and 6 cycles), since a synchronizer's first stage can miss an edge.
+few APB cycles late. With the core out of reset, a write is in the core's
+shadow registers within 5 ``apb_clk`` cycles of the edge at which it
+completes, or within 6 if that edge is the first at which ``apb_pready`` is
+high after an APB reset. A read of ``STATUS`` that completes 10 or more
+cycles after that edge returns ``CONFIG_SYNCED`` at 1, unless another write
+or a reset came in between. ``STATUS.CORE_READY`` follows the core within 3
+cycles and ``ERRORS`` within 8.
+
+These bounds hold with any of the crossing's synchronizers resolving one
+edge late, since a synchronizer's first stage can miss an edge. A write's
+replay starts at the next ``apb_clk`` edge and is in the shadow registers
+within three ``core_clk`` cycles, unless a replay is in progress: the write
+then waits for that replay's acknowledge, at most three ``apb_clk`` cycles,
+or four with a late synchronizer (up to 3.3 cycles in all, or 4.4). After
+an APB reset the core's side of the crossing stays in reset for 50
+``core_clk`` cycles, about four APB cycles, and acknowledges the replay of
+the reset values only then. A write that completes at the first edge at
+which ``apb_pready`` is high waits for that acknowledge (up to 4.3 cycles in
+all, or 5.4).
 
 .. list-table::
    :header-rows: 1
@@ -494,6 +507,7 @@ before the core left reset, including writes made during the reset.
 admits a packet.
 
 An APB reset alone returns the registers to their reset values, holds
-``apb_pready`` low while it lasts, and then replays every register to the
-core, which applies the values at the next accepted header. Reports,
+``apb_pready`` low while it lasts and at the next three ``apb_clk`` edges
+(four if its synchronizer resolves late), and then replays every register
+to the core, which applies the values at the next accepted header. Reports,
 readouts and metrics already in progress are not disturbed.

@@ -210,11 +210,21 @@ that follow the registers, ``ERRORS`` with its low bits cleared,
 core reset whether or not it answers the core's call, no replay after an APB
 reset, a slice reset four flops late, an unreset ``m_tvalid``).
 
-The measured crossing times, at commit dcc192d with seed 1 in both
-simulators (seeds 2 and 3 gave the same maxima), are at most 3 ``apb_clk``
-cycles from a write's completion to the value in force in the core, 8 to a
-``STATUS`` read that returns ``CONFIG_SYNCED`` 1, 2 for ``CORE_READY`` to
-follow the core, and 6 for ``ERRORS``. After a core reset the first
+The measured crossing times count ``apb_clk`` edges after the event. At
+commit 7013d6d with seed 1, in both simulators, they are at most 3 edges
+from a write's completion to the value in force in the core (32.4 ns, so
+3.24 periods), 8 to a ``STATUS`` read that returns ``CONFIG_SYNCED`` 1, 2
+for ``CORE_READY`` to follow the core, and 6 for ``ERRORS`` (commit dcc192d,
+seeds 1 to 3, gave the same counts). With every synchronizer of the crossing
+late (``make reset-ports-check-late
+RESET_PORTS_LATE=+late_sync=u_config_crossing
+RESET_PORTS_LATE_SCENARIOS=figures``, commit 7013d6d, seed 1) they are 4
+edges (43.1 ns), 10, 3 and 8. ``STATUS`` is polled with reads two cycles
+apart, so the second figure can be one edge above the first read that
+could have returned 1. The testbench does not measure a write that
+completes at the first edge after an APB reset at which ``apb_pready`` is
+high; the interface specification's bounds for that case come from the
+crossing's cycle count. After a core reset the first
 ``report_tready`` came 60 or 61 ``core_clk`` edges after the release. In
 RTL, every flag is low at the first edge after ``core_rst_n`` falls. Only
 the late run models metastability, and its model delays a whole change by
