@@ -68,9 +68,8 @@ Thin margins and weaknesses:
   crossing's ordering rests on the specified clocks (`doc/verification.rst`).
   It does not measure a register write that completes at the first edge
   after an APB reset at which `apb_pready` is high; the interface
-  specification's bounds for that case (6 cycles to the core, a `STATUS`
-  read 10 cycles after it returns `CONFIG_SYNCED` 1) come from counting the
-  crossing's cycles.
+  specification's bounds for that case come from counting the crossing's
+  cycles (its section APB registers).
 - The sign-off's mutant check leaves one mutant of the new crossing alive
   (`core_ready` set on any replay after a core reset), since no sign-off
   bench case resets the core at that moment and all twelve runs are taken.
